@@ -71,3 +71,8 @@ output_ns = [0.0, 0.89]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16
+
+# outline at RTL freeze: 53 % starting utilization of the frozen netlist, 2:1, long east-west
+[[goal]]
+figure = "die_area_um2"
+max = 15800
