@@ -190,15 +190,6 @@ macro-views: $(macro_views)
 signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early_place
 
-# picture for the README, drawn by OpenROAD from the final DEF
-layout-picture: doc/layout.png
-
-# The routed picture holds some 80,000 blended colours and 400 KB. A palette
-# of 256 looks the same at this width and takes about a third of that.
-doc/layout.png: $(final_dir)/$(DESIGN_NAME).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$(final_dir)/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
-	magick $(final_dir)/layout.png -colors 256 PNG8:$@
 
 # Whole sign-off from the sources, after the project's own checks.
 signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views)
@@ -208,49 +199,6 @@ signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views)
 # timing and electrical checks alone, between layouts
 signoff-slack: $(final_dir)/$(DESIGN_NAME).gds $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical --out $(BUILD)/so_slack
-
-# Hand-off views of the final layout. Each Liberty view is written in a
-# session that holds its own corner alone, because with several corners
-# loaded every view gets the slow clock-to-output. ASAP7 has one set of
-# extraction rules, so the final SPEF serves every corner.
-handoff_dir     = $(BUILD)/handoff
-handoff_corners = SS FF TT
-handoff_views   = $(addprefix $(handoff_dir)/$(DESIGN_NAME),.gds .lef .v .spef _func.sdc _shift.sdc \
-                    $(foreach corner,$(handoff_corners),_$(corner).lib))
-handoff_inputs  = $(final_dir)/$(DESIGN_NAME).gds flow/setup.tcl flow/handoff.tcl
-handoff_run     = STAGE_INPUT=$(final_dir)/$(DESIGN_NAME).odb HANDOFF_SPEF=$(final_dir)/final.spef \
-                  $(PNR_RUN) flow/handoff.tcl
-
-view_libs_SS = $(LIB_FILES) $(MACRO_LIB_FILES)
-view_libs_FF = $(subst _SS_,_FF_,$(LIB_FILES)) $(MACRO_LIB_FILES)
-view_libs_TT = $(subst _SS_,_TT_,$(LIB_FILES)) $(MACRO_LIB_FILES)
-
-handoff: $(handoff_views)
-
-$(handoff_dir)/$(DESIGN_NAME).gds: $(final_dir)/$(DESIGN_NAME).gds
-	mkdir -p $(@D) && cp $< $@
-
-$(handoff_dir)/$(DESIGN_NAME).v: $(final_dir)/$(DESIGN_NAME).gds
-	mkdir -p $(@D) && cp $(final_dir)/$(DESIGN_NAME).v $@
-
-$(handoff_dir)/$(DESIGN_NAME).spef: $(final_dir)/$(DESIGN_NAME).gds
-	mkdir -p $(@D) && cp $(final_dir)/final.spef $@
-
-$(handoff_dir)/$(DESIGN_NAME).lef: $(handoff_inputs)
-	mkdir -p $(@D)
-	HANDOFF_VIEW=lef HANDOFF_FILE=$@ LIB_FILES= MACRO_LIB_FILES= \
-	  $(handoff_run) 2>&1 | tee $(handoff_dir)/lef.log; exit $${PIPESTATUS[0]}
-
-$(handoff_dir)/$(DESIGN_NAME)_%.lib: $(handoff_inputs) constraints/bagan_jc_views.sdc $(sdc_files)
-	mkdir -p $(@D)
-	HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_FILE=$@ SDC_FILE=constraints/bagan_jc_views.sdc \
-	  LIB_FILES='$(view_libs_$*)' MACRO_LIB_FILES= \
-	  $(handoff_run) 2>&1 | tee $(handoff_dir)/lib_$*.log; exit $${PIPESTATUS[0]}
-
-$(handoff_dir)/$(DESIGN_NAME)_%.sdc: $(handoff_inputs) $(sdc_files)
-	mkdir -p $(@D)
-	HANDOFF_VIEW=sdc HANDOFF_FILE=$@ SDC_FILE=constraints/bagan_jc_$*.sdc \
-	  $(handoff_run) 2>&1 | tee $(handoff_dir)/sdc_$*.log; exit $${PIPESTATUS[0]}
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/ir \
@@ -263,3 +211,7 @@ include tests/ci.mk
 
 # own checks
 include scripts/checks.mk
+
+# pictures and hand-off views
+include flow/picture.mk
+include flow/handoff.mk
