@@ -10,7 +10,7 @@ export SDC_FILE ?= constraints/bagan_jc_flow.sdc
 sdc_files = $(SDC_FILE) $(filter-out %_views.sdc,$(wildcard constraints/bagan_jc_*.sdc))
 
 .PHONY: all floorplan pdn scan place ir cts groute route eco final signoff signoff-slack check-floorplan \
-        check-floorplan-bad layout-picture signoff-early handoff clean-layout FORCE
+        check-floorplan-bad check-floorplan-fit-bad layout-picture signoff-early handoff clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -18,10 +18,10 @@ all: place
 # Stage inputs. A stage runs again when the content of its files, the values
 # of its settings or the inputs of the stage before it change; dates alone
 # never start it.
-floorplan_files = $(SYNTH_NETLIST) $(sdc_files) flow/setup.tcl flow/floorplan.tcl
+floorplan_files = $(SYNTH_NETLIST) $(sdc_files) flow/setup.tcl flow/floorplan.tcl $(PIN_PLACEMENT)
 floorplan_vars  = PNR_RUN DESIGN_NAME PLATFORM_DIR ASAP7_USE_VT MACRO_LIB_FILES DONT_USE_CELLS \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_SITE \
-                  CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO \
+                  DIE_AREA CORE_AREA PIN_PLACEMENT FLOORPLAN_MAX_UTILIZATION CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO \
                   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH EB_STAGGER DB_CHANNEL DB_POSITION \
                   TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V SCAN_FLOP_SWAP
 floorplan_after =
@@ -174,6 +174,18 @@ check-floorplan-bad: $(BUILD)/place/placed.odb
 	for group in settings macros keepouts pins scan; do \
 	  grep -q "^FAIL $$group" $(bad_dir)/report.txt || { echo "fault in $$group was not caught"; exit 1; }; \
 	done
+
+# The floorplan stage must refuse a netlist that needs more of the frozen
+# core than FLOORPLAN_MAX_UTILIZATION; a core 8 % narrower stands in for a
+# larger netlist.
+fit_bad_dir = $(BUILD)/check_floorplan_fit_bad
+
+check-floorplan-fit-bad: $(SYNTH_NETLIST)
+	mkdir -p $(fit_bad_dir)
+	! env "$$(sed -n 1p tests/cases/floorplan_fit_bad.env)" "$$(sed -n 2p tests/cases/floorplan_fit_bad.env)" \
+	  STAGE_DIR=$(fit_bad_dir) $(PNR_RUN) flow/floorplan.tcl > $(fit_bad_dir)/floorplan.log 2>&1
+	grep "starting utilization\|above the" $(fit_bad_dir)/floorplan.log
+	grep -q "above the $(FLOORPLAN_MAX_UTILIZATION) %" $(fit_bad_dir)/floorplan.log
 
 # Sign-off reads the macros' timing from run-time copies without the kit's
 # placeholder internal power; scripts/macro_views.py says why.

@@ -31,21 +31,40 @@ foreach inst [$block getInsts] {
 
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set margin $::env(CORE_MARGIN)
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
-set die_x1 [expr {$core_x1 + $margin}]
-set die_y1 [expr {$core_y1 + $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set start_area [expr {$cell_area + $macro_area}]
+
+# The outline is frozen in the settings. Without it, the core is sized for
+# CORE_UTILIZATION at CORE_ASPECT_RATIO, which is how the frozen outline
+# was found.
+if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
+  lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+} else {
+  set core_area [expr {$start_area * 100.0 / $::env(CORE_UTILIZATION)}]
+  set core_height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  set margin $::env(CORE_MARGIN)
+  set die_x0 0
+  set die_y0 0
+  set core_x0 $margin
+  set core_y0 $margin
+  set core_x1 [expr {$margin + $core_width}]
+  set core_y1 [expr {$margin + $core_height}]
+  set die_x1 [expr {$core_x1 + $margin}]
+  set die_y1 [expr {$core_y1 + $margin}]
+}
+set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
+if {$utilization > $::env(FLOORPLAN_MAX_UTILIZATION)} {
+  error [format "floorplan: the netlist needs %.1f %% of the core, above the %s %% that the outline allows" \
+    $utilization $::env(FLOORPLAN_MAX_UTILIZATION)]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_x1 $die_y1] \
+  -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(MAKE_TRACKS)
 set_layers
@@ -160,67 +179,78 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
 # pins
-set pin_h $::env(IO_PLACER_H)
-set pin_v $::env(IO_PLACER_V)
+# The frozen pin file holds every pin at its signed-off position. Without
+# it, the pins are placed by the rules below.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "floorplan: port [$bterm getName] has no position in $::env(PIN_PLACEMENT)"
+    }
+  }
+} else {
+  set pin_h $::env(IO_PLACER_H)
+  set pin_v $::env(IO_PLACER_V)
 
-# West pins of each lane face its elastic buffer. The x and y converter
-# clocks and resets sit between the two lanes that they serve, and those of
-# ck at the middle of its lane.
-foreach lane {xi xq ck yi yq} {
-  set y0 [expr {$eb_y($lane) + 0.5}]
-  set y1 [expr {$eb_y($lane) + $eb_height - 0.5}]
-  set_io_pin_constraint -pin_names [get_ports "rx_${lane}_*"] -region left:$y0-$y1
-}
-set converter_y(x) [expr {($eb_y(xi) + $eb_y(xq) + $eb_height) / 2.0}]
-set converter_y(y) [expr {($eb_y(yi) + $eb_y(yq) + $eb_height) / 2.0}]
-set converter_y(c) [expr {$eb_y(ck) + $eb_height / 2.0}]
-foreach converter {x y c} {
-  set y [snap_down $converter_y($converter) 0.048]
-  place_pin -pin_name clk_adc_$converter -layer $pin_h -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name rst_adc_${converter}_n -layer $pin_h \
-    -location [list 0 [expr {$y - 0.48}]] -force_to_die_boundary
-}
+  # West pins of each lane face its elastic buffer. The x and y converter
+  # clocks and resets sit between the two lanes that they serve, and those of
+  # ck at the middle of its lane.
+  foreach lane {xi xq ck yi yq} {
+    set y0 [expr {$eb_y($lane) + 0.5}]
+    set y1 [expr {$eb_y($lane) + $eb_height - 0.5}]
+    set_io_pin_constraint -pin_names [get_ports "rx_${lane}_*"] -region left:$y0-$y1
+  }
+  set converter_y(x) [expr {($eb_y(xi) + $eb_y(xq) + $eb_height) / 2.0}]
+  set converter_y(y) [expr {($eb_y(yi) + $eb_y(yq) + $eb_height) / 2.0}]
+  set converter_y(c) [expr {$eb_y(ck) + $eb_height / 2.0}]
+  foreach converter {x y c} {
+    set y [snap_down $converter_y($converter) 0.048]
+    place_pin -pin_name clk_adc_$converter -layer $pin_h -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name rst_adc_${converter}_n -layer $pin_h \
+      -location [list 0 [expr {$y - 0.48}]] -force_to_die_boundary
+  }
 
-# East pins in the order of the lanes' Farrow stages, north to south, with the
-# timing-error return at the middle.
-set east_bands {
-  out_xi_* 0.75 1.00
-  out_xq_* 0.55 0.75
-  terr_*   0.45 0.55
-  out_yi_* 0.25 0.45
-  out_yq_* 0.00 0.25
-}
-foreach {pattern low high} $east_bands {
-  set y0 [expr {$core_y0 + $low * $core_height + 0.5}]
-  set y1 [expr {$core_y0 + $high * $core_height - 0.5}]
-  set_io_pin_constraint -pin_names [get_ports $pattern] -region right:$y0-$y1
-}
+  # East pins in the order of the lanes' Farrow stages, north to south, with the
+  # timing-error return at the middle.
+  set east_bands {
+    out_xi_* 0.75 1.00
+    out_xq_* 0.55 0.75
+    terr_*   0.45 0.55
+    out_yi_* 0.25 0.45
+    out_yq_* 0.00 0.25
+  }
+  foreach {pattern low high} $east_bands {
+    set y0 [expr {$core_y0 + $low * $core_height + 0.5}]
+    set y1 [expr {$core_y0 + $high * $core_height - 0.5}]
+    set_io_pin_constraint -pin_names [get_ports $pattern] -region right:$y0-$y1
+  }
 
-# Core and configuration clocks at the middle of the north edge, so the core
-# tree reaches either end in half the width.
-set middle [snap_down [expr {$die_x1 / 2.0}] 0.048]
-set north_pins {rst_core_n -1.44 clk_core -0.48 clk_cfg 0.48 rst_cfg_n 1.44}
-foreach {port offset} $north_pins {
-  place_pin -pin_name $port -layer $pin_v \
-    -location [list [expr {$middle + $offset}] $die_y1] -force_to_die_boundary
-}
-set x0 [expr {$middle - 0.25 * $core_width}]
-set x1 [expr {$middle + 0.25 * $core_width}]
-set_io_pin_constraint -pin_names [get_ports s_axi_*] -region top:$x0-$x1
+  # Core and configuration clocks at the middle of the north edge, so the core
+  # tree reaches either end in half the width.
+  set middle [snap_down [expr {$die_x1 / 2.0}] 0.048]
+  set north_pins {rst_core_n -1.44 clk_core -0.48 clk_cfg 0.48 rst_cfg_n 1.44}
+  foreach {port offset} $north_pins {
+    place_pin -pin_name $port -layer $pin_v \
+      -location [list [expr {$middle + $offset}] $die_y1] -force_to_die_boundary
+  }
+  set x0 [expr {$middle - 0.25 * $core_width}]
+  set x1 [expr {$middle + 0.25 * $core_width}]
+  set_io_pin_constraint -pin_names [get_ports s_axi_*] -region top:$x0-$x1
 
-# test ports
-set x0 [expr {$core_x0 + 0.45 * $core_width}]
-set x1 [expr {$core_x0 + 0.55 * $core_width}]
-set_io_pin_constraint -pin_names [get_ports {scan_en test_mode}] -region bottom:$x0-$x1
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region bottom:*
+  # test ports
+  set x0 [expr {$core_x0 + 0.45 * $core_width}]
+  set x1 [expr {$core_x0 + 0.55 * $core_width}]
+  set_io_pin_constraint -pin_names [get_ports {scan_en test_mode}] -region bottom:$x0-$x1
+  set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region bottom:*
 
-# No pins under the macros that sit on the north and south edges.
-set exclusions {}
-foreach lane {xi xq yi yq} edge {top top bottom bottom} {
-  set x0 [expr {$db_x($lane) - $halo_x}]
-  set x1 [expr {$db_x($lane) + $db_width + $halo_x}]
-  lappend exclusions -exclude $edge:$x0-$x1
+  # No pins under the macros that sit on the north and south edges.
+  set exclusions {}
+  foreach lane {xi xq yi yq} edge {top top bottom bottom} {
+    set x0 [expr {$db_x($lane) - $halo_x}]
+    set x1 [expr {$db_x($lane) + $db_width + $halo_x}]
+    lappend exclusions -exclude $edge:$x0-$x1
+  }
+  place_pins -hor_layers $pin_h -ver_layers $pin_v -corner_avoidance 2.0 {*}$exclusions
 }
-place_pins -hor_layers $pin_h -ver_layers $pin_v -corner_avoidance 2.0 {*}$exclusions
 
 save_stage floorplan

@@ -22,7 +22,15 @@ export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
 
 # floorplan
+# The outline and the pins are frozen at those of the netlist of commit
+# d25258a, sized for 53 % at 2:1 (CORE_UTILIZATION and CORE_ASPECT_RATIO
+# found them). The stage fails if a netlist needs more than
+# FLOORPLAN_MAX_UTILIZATION percent of this core.
 export PLACE_SITE       = asap7sc7p5t
+export DIE_AREA         = 0 0 175.338 89.910
+export CORE_AREA        = 2.16 2.16 173.178 87.750
+export PIN_PLACEMENT    = flow/pins.tcl
+export FLOORPLAN_MAX_UTILIZATION = 56
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN      = 2.16
