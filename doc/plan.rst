@@ -646,8 +646,31 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long east-west, sized for a starting
-utilization of 53 %. The first synthesis gives the figures; see
-:doc:`floorplan`.
+utilization of 53 % of the netlist at RTL freeze: a die of 175.338 x
+89.910 um (15,765 um2) around a core of 171.018 x 85.590 um. The outline
+and the pins are now frozen, and a later netlist is placed in the same
+outline (:doc:`floorplan` gives the derivation).
+
+The planned size is the measured one. With ``TMF_TAPS`` at 6 the design
+has about 47,000 placed cells (47,218 in run r07), below the statement of
+work's estimate of 53,000. Synthesis alone gives these counts, none of
+which reaches the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TMF_TAPS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - cells after synthesis (run r02)
+     - 29,438
+     - 32,861
+     - 34,468
+     - 37,638
+     - 40,373
 
 * Converter lanes and their clocks enter on the west edge, north to south
   ``xi``, ``xq``, ``ck``, ``yi``, ``yq``, with each clock and reset beside its
@@ -675,11 +698,43 @@ utilization of 53 %. The first synthesis gives the figures; see
 Power
 -----
 
-The power budget is about 50 mW: 28.5 mW in the macros (counted as 4 mW for
-each 64x64 and 2.5 mW for each 32x46) and about 20 mW in the logic. Rails
-run on M1 and M2, straps on M5 and M6, M7 straps at 10 um pitch or less with
-a pair over every macro, and wide M8 and M9 straps carry the supply. Signals
-stay on M1 to M7.
+The power budget is 60 mW at the typical corner with the workload's
+activity. Each register-file macro counts at exactly 4 mW (64x64) or
+2.5 mW (32x46), 28.5 mW for the nine. The kit's views of these macros hold
+placeholder internal-power tables, which are not the macros' power, so
+power and drop are computed with copies of the views that leave those
+tables out (``make macro-views``). Read with them, the macros would count
+twice (84.3 mW for the nine) and the drop would read 6.75 %. The views'
+leakage of 0.13 mW a macro stays in, which errs on the safe side.
+
+Run r07 measured 59.8 mW, all of it an estimate because the macros have
+typical views only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - clock tree
+     - 6.6
+   * - flip-flops
+     - 13.2
+   * - combinational logic
+     - 10.2
+   * - macros (28.5 counted, 1.2 view leakage, 0.1 pin switching)
+     - 29.8
+   * - total (leakage 1.3 of it)
+     - 59.8
+
+The first plan allowed about 20 mW for the logic and measured 31.3 mW. The
+difference lies in the flip-flops and the clock: the 6,903 flip-flops draw
+about 1.9 uW each at 1.125 GHz, mostly in their clock pins whatever the
+data, and the tree that drives them adds 6.6 mW. The combinational logic
+takes about what the plan expected.
+
+Rails run on M1 and M2, straps on M5 and M6, M7 straps at 10 um pitch or
+less with a pair over every macro, and wide M8 and M9 straps carry the
+supply. Signals stay on M1 to M7.
 
 The static drop is judged at the typical corner from the bumps above the
 block. We assume a flip-chip bump array with **each rail's bumps on a 40 um
