@@ -4,14 +4,16 @@ bagan-jc floorplan
 The floorplan follows the data flow from west to east: converter lanes and
 their elastic buffers at the west edge, the clock-lane path along the middle
 rows, the delay buffers a third of the way east, and the filters and Farrow
-stages in the east half next to the corrected outputs. The figures below are
-from run r04 (commit 749a8d3, ``TMF_TAPS`` 6).
+stages in the east half next to the corrected outputs. The outline, the
+macros and the pins are those of the netlist of commit d25258a (run r07),
+and are now frozen.
 
 Outline
 -------
 
-The floorplan script sizes the core from the synthesized netlist, counting
-each flip-flop at the size of the scan flip-flop that replaces it:
+The outline was found by sizing the core from the synthesized netlist at
+53 % starting utilization, 2:1, counting each flip-flop at the size of the
+scan flip-flop that replaces it:
 
 .. list-table::
    :header-rows: 1
@@ -19,18 +21,36 @@ each flip-flop at the size of the scan flip-flop that replaces it:
    * - item
      - value
    * - standard cells, flip-flops at scan size
-     - 6,240 um2
+     - 6,309.4 um2
    * - nine macros
-     - 1,447 um2
+     - 1,447.0 um2
    * - core at 53 % utilization
-     - 14,508 um2
+     - 14,637 um2
    * - core, 2:1
-     - 170.05 x 85.32 um
+     - 171.018 x 85.590 um
    * - die, with a 2.16 um margin
-     - 174.37 x 89.64 um
+     - 175.338 x 89.910 um (15,764.6 um2)
 
 The core height is rounded up to whole rows (0.27 um) and the width to whole
 sites (0.054 um). The plan's first estimate was 176 x 88 um.
+
+These figures are now settings (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/settings.mk``), and the pins stand at their positions in
+``flow/pins.tcl``, which ``scripts/freeze_pins.py`` wrote from the r07
+floorplan. The bump sites of the drop analysis follow the core's corner, so
+they stay on their straps too. A later netlist, after an ECO or an RTL
+change with a reason, is placed in the same outline. The floorplan stage
+prints the netlist's starting utilization and stops above 56 %. The
+d25258a netlist starts at 53.0 % and ends at 57.3 % once the tree and the
+repairs are in (r07). A netlist that starts at 56 % would end near 61 %,
+still below the placement density of 65 %, at which legalization begins
+to cost timing. Beyond that the outline would have to change, which the
+specification's outline limit does not allow. ``make check-floorplan-fit-bad``
+shows the stage stopping on a core 8 % narrower (57.9 %).
+
+With both settings left empty, the stage sizes the core from
+``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO`` as above and places the
+pins by the rules under Pins below.
 
 Macros
 ------
@@ -47,31 +67,31 @@ placer is kept out of the channels between macros by blockages.
      - lower-left corner (um)
    * - ``u_eb_xi.u_ram``
      - ``fakeregfile_32x46``
-     - 2.16, 70.66
+     - 2.16, 70.94
    * - ``u_eb_xq.u_ram``
      - ``fakeregfile_32x46``
-     - 22.03, 53.52
+     - 22.03, 53.71
    * - ``u_eb_ck.u_ram``
      - ``fakeregfile_32x46``
-     - 2.16, 36.38
+     - 2.16, 36.53
    * - ``u_eb_yi.u_ram``
      - ``fakeregfile_32x46``
-     - 22.03, 19.25
+     - 22.03, 19.34
    * - ``u_eb_yq.u_ram``
      - ``fakeregfile_32x46``
      - 2.16, 2.16
    * - ``u_delay_xi.u_buffer.u_ram``
      - ``fakeregfile_64x64``
-     - 44.50, 59.47
+     - 44.93, 59.71
    * - ``u_delay_xq.u_buffer.u_ram``
      - ``fakeregfile_64x64``
-     - 63.07, 59.47
+     - 63.50, 59.71
    * - ``u_delay_yi.u_buffer.u_ram``
      - ``fakeregfile_64x64``
-     - 44.50, 2.16
+     - 44.93, 2.16
    * - ``u_delay_yq.u_buffer.u_ram``
      - ``fakeregfile_64x64``
-     - 63.07, 2.16
+     - 63.50, 2.16
 
 The five elastic buffers need 84 um of height stacked, which is the whole
 core, so ``xi``, ``ck`` and ``yq`` sit flush with the west edge and ``xq``
@@ -140,3 +160,30 @@ domain per chain: four chains of equal length on ``clk_core``, and one each on `
 and ``clk_adc_c``. No chain ends on a synchronizer's first stage. The
 flip-flops with asynchronous clear in the reset chains and converter-reset
 flags are not scanned.
+
+Pictures
+--------
+
+``make layout-picture`` draws two pictures from the final DEF
+(``build/final/bagan_jc.def``): the floorplan at the top of the README
+(``doc/layout.png``) and the clock trees below (``doc/clock_trees.png``).
+Both show the layout of commit 1fa9d2c, the first with the frozen outline.
+The target depends on the final DEF, so it first brings the layout stages up
+to date. To draw the DEF as it stands, run
+``make -o build/final/bagan_jc.def layout-picture``.
+
+.. image:: clock_trees.png
+   :width: 100%
+
+The floorplan picture leaves out the routing and shades the standard cells
+by unit. Only the registers keep their unit in their instance names, so
+each logic cell takes the unit of the registers it drives, or of the
+registers that drive it where its output reaches only ports and macros.
+Clock, hold and repair buffers, reset synchronizers, tie cells and fill are
+drawn grey.
+
+The clock-tree picture draws the routed nets of each clock in its own
+colour. Clock buffers are filled in their clock's colour and outlined in
+black, and the cells that a clock reaches are shaded in a lighter tone of
+it. The ``clk_core`` tree is drawn first, so the small converter trees at
+the west edge stay visible on top of it.

@@ -1,11 +1,21 @@
 # Layout pictures, included by the top Makefile
 
-# picture for the README, drawn by OpenROAD from the final DEF
-layout-picture: doc/layout.png
+picture_dir   = $(BUILD)/pictures
+picture_parts = $(addprefix $(picture_dir)/,floorplan.ppm floorplan.mvg clock_trees.ppm clock_trees.mvg)
 
-# The routed picture holds some 80,000 blended colours and 400 KB. A palette
-# of 256 looks the same at this width and takes about a third of that.
-doc/layout.png: $(final_dir)/$(DESIGN_NAME).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$(final_dir)/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
-	magick $(final_dir)/layout.png -colors 256 PNG8:$@
+layout-picture: doc/layout.png doc/clock_trees.png
+
+# cell shading and vector overlays from the final DEF
+$(picture_parts) &: $(final_dir)/$(DESIGN_NAME).def flow/picture.py
+	python3 flow/picture.py --def $< $(addprefix --lef ,$(lef_files)) --out $(picture_dir)
+
+# The overlay is read as an MVG image, because ImageMagick's security policy
+# may refuse -draw @file. At 640 pixels a row is less than a pixel high, so a
+# slight blur evens out the row-by-row mix of logic and fill.
+doc/layout.png: $(picture_parts)
+	magick $(picture_dir)/floorplan.ppm -blur 0x0.6 -background none mvg:$(picture_dir)/floorplan.mvg \
+	  -composite -colors 256 PNG8:$@
+
+doc/clock_trees.png: $(picture_parts)
+	magick $(picture_dir)/clock_trees.ppm -background none mvg:$(picture_dir)/clock_trees.mvg \
+	  -composite -colors 256 PNG8:$@
