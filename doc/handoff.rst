@@ -3,8 +3,36 @@ bagan-jc hand-off views
 
 ``bagan_jc`` is handed to chip integration as a hard block. ``make handoff``
 writes its views from the final layout (``build/final``) into
-``build/handoff``, and rebuilds the layout first if any of its inputs have
-changed. Once the layout is there, the views take about 20 seconds.
+``build/handoff``. On a clean checkout the same command first builds the
+layout through make, stage by stage, and then writes every view. Once the
+layout is there, the views take under half a minute on 4 threads
+(``HANDOFF_THREADS``).
+
+Hand-off items
+--------------
+
+The statement of work asks for four items. Each is one of the views below or
+a folder of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - what is handed over
+   * - GDS
+     - ``build/handoff/bagan_jc.gds``
+   * - final netlist
+     - ``build/handoff/bagan_jc.v``
+   * - constraints for both modes
+     - ``build/handoff/bagan_jc_func.sdc`` and ``bagan_jc_shift.sdc``, written
+       by the timer, and the committed SDC files in ``constraints/`` that they
+       are read from
+   * - run records
+     - ``runs/`` in the repository, with its table of runs
+
+The abstract, the three Liberty views and the SPEF complete the set that a
+top needs to place, route and time the block.
 
 Views
 -----
@@ -22,7 +50,9 @@ Views
        cells' GDS (the register-file macros stay empty cells)
    * - ``bagan_jc.lef``
      - abstract
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       with the M9 blockage cut away from the supply straps by
+       ``scripts/open_supply_pins.py``
    * - ``bagan_jc_SS.lib``, ``bagan_jc_TT.lib``, ``bagan_jc_FF.lib``
      - timing model at the slow, typical and fast corner
      - ``write_timing_model`` on the final database with the final SPEF, one
@@ -44,17 +74,27 @@ All sessions run ``flow/handoff.tcl``, which reads the database through
 Abstract
 --------
 
-The abstract is a ``CLASS BLOCK`` macro of 174.744 x 89.910 um. Signal pins
-are the pin shapes of the final layout: 368 on M4 at the west and east edges and 128
+The abstract is a ``CLASS BLOCK`` macro of 175.338 x 89.910 um. Signal pins
+are the pin shapes of the final layout, on M4 at the west and east edges and
 on M5 at the north and south edges. ``VDD`` and ``VSS`` are the M9 straps,
 21 of each, 1.6 um wide, alternating every 4 um. Every layer that the block
 uses is blocked over the whole outline, which is M1 to M9 and the threshold
-implant layers. The top therefore routes nothing across the block and joins
-its supply on M9 right above the straps.
+implant layers, so the top routes nothing across the block.
 
-Note that the M9 blockage also covers the supply pins. A top-level router
-that does not exempt a macro's own pins from its blockage will report shorts
-there. The abstract carries no antenna figures.
+The router blocks M9 over the supply straps too. A top that drops vias onto
+the straps then puts its own supply metal inside the block's blockage, which
+a top-level router or DRC can count as a short. The M9 blockage is therefore
+cut around each strap, with 1.0 um of clearance on every side. The kit asks
+1.0 um of spacing next to M9 that is 1 um wide or more over a parallel run of
+1.8 um or more, and the straps are 1.6 um wide and run the full height, so no
+top metal can be legal closer than that. The 0.4 um strips between a
+``VDD`` and a ``VSS`` strap, and the ends of the straps, stay blocked. M9
+holds nothing but the straps, so nothing of the block is uncovered.
+
+The top joins its supply with straps on ``Pad`` across the block and V9 vias
+onto the M9 straps, for example a macro grid with only
+``add_pdn_connect -layers {M9 Pad}``. The abstract carries no antenna
+figures.
 
 Timing views
 ------------
@@ -65,10 +105,8 @@ uncertainties, derates and exceptions are those that the layout was closed
 against, ``test_mode`` is held low, and ``scan_en`` is free and keeps its
 checks. ``constraints/bagan_jc_common.sdc`` skips the ``set_driving_cell``
 lines when ``port_drivers`` is 0, because a model writer can count the
-driver of the clock port into every arc. With the router used here, a slow
-view written with the drivers came out identical, so the switch only guards
-against a change of tool. The flow and sign-off never set the variable, so
-their constraints are unchanged.
+driver of the clock port into every arc. The flow and sign-off never set the
+variable, so their constraints are unchanged.
 
 Each corner is written in a session that holds only that corner's libraries
 (RVT, LVT and SLVT cells, and the macros' typical view). With several
@@ -79,22 +117,99 @@ SPEF serves every corner.
 A view has one cell, ``bagan_jc``, in a library named after its corner
 (``bagan_jc_SS`` and so on). It contains:
 
-* setup and hold checks of every clocked input against its clock, with the
-  reset ports as release checks against their domains;
-* clock-to-output arcs of every output, as tables of output load;
+* setup and hold checks of every clocked input against its clock, as tables
+  of clock and data slew, with the reset ports as setup checks against
+  their domains;
+* clock-to-output arcs of every output, early and late, as tables of input
+  slew and output load;
 * minimum and maximum clock tree delay of each clock port;
-* pin capacitances and the slew and load limits of the ports.
+* pin capacitances and the slew and load limits of the ports, and the
+  ``VDD`` and ``VSS`` supply pins.
 
-Port budgets of the SDC are not part of a model. The derates are: the views
-include the block's 5 % on-chip variation and the 10 % on the register-file
-macros. The top should therefore not derate the ``bagan_jc`` cell again.
-The model writer leaves out exceptions with ``-to`` or ``-through`` and warns
-about it. Those are the crossing bounds, which lie inside the block, and the
-false path from the reset ports to register data pins, so the reset ports'
-release checks can be tighter than the block's own timing.
+The comparison below shows what the views leave to the top. The checks hold
+the block's 5 % on-chip variation and the 10 % on the register-file macros,
+but no clock uncertainty. The clock-to-output arcs are nominal delays. A top
+must therefore time the views with its own clock uncertainty, and let its
+on-chip variation derate cover the ``bagan_jc`` cell as it covers any other
+cell. With the block's own figures (25 ps of setup uncertainty, 45 ps on
+``clk_cfg``, 8 ps of hold, and 5 % derates) the views give the block's own
+timing.
+
+Port budgets of the SDC are not part of a model. The model writer leaves out
+exceptions with ``-to`` or ``-through`` and warns about it. Those are the
+crossing bounds, which lie inside the block, and the false path from the
+reset ports to register data pins, so the reset ports' setup checks can be
+tighter than the block's own timing.
 
 Inputs that reach no register have no checks: ``test_mode`` (held low),
 ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31]``.
+
+Hold at the fast corner
+-----------------------
+
+The integration notes take the hold requirement of each input group from
+the fast view. The table gives, for each group and clock, the largest hold
+check of the group's pins at 20 ps of clock and data slew, as the view
+states it. The top adds its own hold uncertainty (8 ps in the block's
+constraints). Figures are from ``make view-holds`` on the layout of commit
+1fa9d2c, the first with the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input group
+     - clock
+     - hold (ps)
+     - worst pin
+   * - converter lanes ``rx_xi_*``, ``rx_xq_*``
+     - ``clk_adc_x``
+     - 23.6
+     - ``rx_xi_data[8]``
+   * - converter lanes ``rx_yi_*``, ``rx_yq_*``
+     - ``clk_adc_y``
+     - 20.4
+     - ``rx_yq_data[30]``
+   * - clock lane ``rx_ck_*``
+     - ``clk_adc_c``
+     - 16.6
+     - ``rx_ck_data[17]``
+   * - timing error ``terr_*``
+     - ``clk_core``
+     - 69.8
+     - ``terr_yi[2]``
+   * - AXI4-Lite ``s_axi_*``
+     - ``clk_cfg``
+     - 81.8
+     - ``s_axi_wdata[20]``
+   * - scan ``scan_in[0]`` to ``scan_in[3]``, ``scan_en``
+     - ``clk_core``
+     - 69.2
+     - ``scan_in[1]``
+   * - scan ``scan_in[4]``, ``scan_en``
+     - ``clk_cfg``
+     - 81.2
+     - ``scan_in[4]``
+   * - scan ``scan_in[5]``, ``scan_en``
+     - ``clk_adc_x``
+     - 20.6
+     - ``scan_in[5]``
+   * - scan ``scan_in[6]``, ``scan_en``
+     - ``clk_adc_y``
+     - 17.7
+     - ``scan_in[6]``
+   * - scan ``scan_in[7]``, ``scan_en``
+     - ``clk_adc_c``
+     - 11.2
+     - ``scan_in[7]``
+   * - resets ``rst_*_n``
+     - 
+     - none
+     - 
+
+The resets have no hold check, because the block's constraints make them
+false paths for hold (the reset chains take up the release). A hold figure
+counts from the clock edge at the block's clock pin. A positive figure means
+that the input must stay stable that long after the edge reaches the pin.
 
 Constraints
 -----------
@@ -127,77 +242,168 @@ differ by a few picoseconds from timing on this file.
 Checks
 ------
 
-The abstract was read back into OpenROAD with the technology LEF. It gave one
-``BLOCK`` macro of 174.744 x 89.910 um with 496 signal and 2 supply pins and
-the pin shapes and blockages listed above.
-
-Each Liberty view was read into OpenSTA. Each has 518 pins (496 bits and 22
-buses). The cell was instantiated in a small top with ``clk_core`` and
-``clk_cfg`` at their periods and 4 fF on each output. A few figures by corner:
+Two checks read what ``build/handoff`` holds and never start the layout.
+Each fails when a view is missing. Their bad targets plant a fault and pass
+only when the check fails on it and names it.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - input capacitance of ``terr_valid`` (fF)
-     - 0.84
-     - 0.89
-     - 0.96
-   * - ``clk_core`` to ``out_xi_valid`` (ps)
-     - 306.3
-     - 218.9
-     - 171.2
-   * - setup of ``terr_valid`` (ps)
-     - -45.2
-     - -17.8
-     - -3.6
-   * - hold of ``terr_valid`` (ps)
-     - 69.1
-     - 58.4
-     - 54.4
-   * - ``clk_core`` tree delay, min and max (ps)
-     - 134.4, 181.0
-     - 100.5, 139.2
-     - 81.6, 116.3
+   * - target
+     - what it checks
+     - planted fault (``tests/cases``)
+   * - ``make check-abstract``
+     - pins of the abstract against each Liberty view, and the abstract in
+       an otherwise empty top with its own supply and four routed signals
+     - ``rx_xi_valid`` written as an output, and the M9 blockage over the
+       straps again (``abstract_bad.sed``)
+   * - ``make compare-views``
+     - the slow and fast views against the netlist with its SPEF, port by
+       port
+     - the hold check of ``rx_xi_data[0]`` moved to the falling clock edge in
+       the fast view (``compare_views_bad.sed``)
 
-The delays fall by a factor of 1.8 from SS to FF, and the clock tree stays well inside
-the 350 ps insertion budget of the integration notes. Input capacitance rises
-slightly towards FF because the fast libraries give the cells' pins more
-capacitance. Setup is negative and hold positive at the block's pins, because
-the clock reaches the first registers through the tree while the inputs
-reach them through a few gates.
+Abstract in a top
+~~~~~~~~~~~~~~~~~
 
-The written SDC files were read back into the timer with the hand-off
-netlist and SPEF:
+``scripts/check_abstract.tcl`` reads the technology LEF, the abstract and
+the three Liberty views in the router. Every LEF pin must be in each view
+with the same direction, and every pin of a view in the LEF, the supplies
+compared as ``pg_pin`` against ``USE POWER`` and ``USE GROUND``. On the
+current views all 498 pins agree (496 signal pins and 2 supplies).
 
-.. list-table::
-   :header-rows: 1
+The block is then placed 17.28 um inside an empty die. That offset is a whole
+number of every layer's track pitch and of the row height, so the block's
+pins stay on the top's tracks. The top has ``Pad`` straps of 1.6 um on the
+block's 8 um pitch, and a macro grid on the block joins them to its M9
+straps. For each edge the single-bit pin nearest the middle of the edge is
+wired to a top port on the die edge, 8.64 um along the edge from the pin, so
+that each route needs a jog. The check then requires:
 
-   * - mode and corner
-     - worst setup slack (ps)
-     - worst hold slack (ps)
-   * - ``func`` SS
-     - 8.7
-     - 24.8
-   * - ``func`` FF
-     - 311.5
-     - 5.8
-   * - ``shift`` SS
-     - 289.3
-     - 24.8
+* every one of the 42 straps to take a via of its own net from the top, none
+  of the other net, and no top metal inside the block's blockage;
+* no violation in the detailed router's count or its report;
+* every routed net to form one connected piece of metal with the port and
+  the block's pin, traced from the shapes alone.
 
-The flow's final report gives 7.6 and 21.2 ps at the slow corner and 6.2 ps
-of hold at the fast one. Its fast setup figure (226.3 ps) was taken with both
-corners loaded and was not compared. The only complaint of the timer's setup
-check was the five reset ports without an input delay, which is intended
-because they are bounded by ``set_max_delay``.
+The result of ``make check-abstract`` on the current views:
 
-Not checked:
+.. code-block:: text
 
-* the abstract against the GDS, and the M9 blockage in a top-level route;
-* the views against flat timing of a top, since no top exists yet;
-* power, which the views do not model;
-* the typical SDC timing, and shift-mode timing through the Liberty views.
+   supply     pass  42 of 42 straps joined, 0 shorts, 0 shapes in the blockage
+   drc        pass  0 violations counted, 0 in build/handoff_check/abstract/drc.rpt
+   open west  pass  u_block/rst_adc_c_n: 8 wire shapes, 1 connected pieces
+   open east  pass  u_block/terr_valid: 7 wire shapes, 1 connected pieces
+   open north pass  u_block/s_axi_awready: 7 wire shapes, 1 connected pieces
+   open south pass  u_block/scan_en: 8 wire shapes, 1 connected pieces
+
+With the blockage left over the straps the supply line fails with 462 top
+shapes inside the blockage, while the router's own count stays at 0. The
+router does not judge its fixed supply wiring against a block's blockage,
+so the check counts those shapes itself.
+
+Views against the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/compare_views.tcl`` times the same ports twice at each corner. The
+block side is the final database with the final SPEF and the views' SDC,
+that is the session that wrote the view. The view side is the view alone in
+a wrapper, with the clocks, uncertainties and global derates that the block
+side holds. Both sides put 20 ps of slew on every input, clocks included,
+and 4 fF on every output, and take each compared port against one clock
+with a port delay of 0. From the worst path:
+
+* setup is the clock period less the setup slack, and hold is the negative
+  of the hold slack, both including the clock uncertainty;
+* late and early are the latest and earliest arrival at the output, from
+  the clock edge at the block's clock pin.
+
+``scripts/compare_views.py`` passes a figure when the view is within 1 ps of
+the block. The checks are read at 20 ps, which is one of their index points,
+and the tables are rounded to 0.01 ps, so a setup or hold figure should
+agree to a few hundredths. Clock-to-output is interpolated between the
+0.34 fF and 5.76 fF load points, and its derate acts on the whole arc rather
+than stage by stage, which explains up to 0.4 ps. A fault of one table step,
+or an arc on the wrong edge, is far larger than 1 ps, and 1 ps is small next
+to the hold margins that the integration works with.
+
+The figures of ``make compare-views`` on the same layout (ps, block against
+view):
+
+==================== ========== ======= ======== ======== ======== ========
+port                 clock      figure  SS block SS view  FF block FF view
+==================== ========== ======= ======== ======== ======== ========
+``rx_xi_data[0]``    clk_adc_x  setup       73.8     73.7     40.1     40.0
+``rx_xi_data[0]``    clk_adc_x  hold         9.5      9.5     21.5     21.5
+``rx_xq_valid``      clk_adc_x  setup       54.2     54.2     32.3     32.3
+``rx_xq_valid``      clk_adc_x  hold        27.6     27.6     27.9     27.9
+``rx_yi_data[17]``   clk_adc_y  setup       62.4     62.4     33.8     33.8
+``rx_yi_data[17]``   clk_adc_y  hold        26.3     26.3     25.3     25.3
+``rx_yq_data[31]``   clk_adc_y  setup       57.8     57.6     33.7     33.6
+``rx_yq_data[31]``   clk_adc_y  hold        25.2     25.2     26.7     26.7
+``rx_ck_data[5]``    clk_adc_c  setup       67.3     67.3     40.0     39.9
+``rx_ck_data[5]``    clk_adc_c  hold        15.0     15.0     19.6     19.6
+``rx_ck_valid``      clk_adc_c  setup       59.7     59.6     39.2     39.1
+``rx_ck_valid``      clk_adc_c  hold        23.6     23.6     22.9     22.9
+``terr_valid``       clk_core   setup       25.4     25.4      9.3      9.3
+``terr_valid``       clk_core   hold        93.5     93.5     65.7     65.7
+``terr_xi[0]``       clk_core   setup       21.1     21.1      6.5      6.4
+``terr_xi[0]``       clk_core   hold        81.6     81.6     65.1     65.1
+``terr_yq[7]``       clk_core   setup       21.1     21.1      5.6      5.6
+``terr_yq[7]``       clk_core   hold        82.4     82.4     66.6     66.6
+``s_axi_awvalid``    clk_cfg    setup      332.0    331.9    184.4    184.4
+``s_axi_awvalid``    clk_cfg    hold       108.9    108.9     70.1     70.1
+``s_axi_wdata[7]``   clk_cfg    setup       16.1     16.0     15.7     15.7
+``s_axi_wdata[7]``   clk_cfg    hold       116.4    116.4     79.4     79.4
+``s_axi_araddr[5]``  clk_cfg    setup       18.1     18.1     17.2     17.2
+``s_axi_araddr[5]``  clk_cfg    hold       115.1    115.1     77.8     77.8
+``s_axi_rready``     clk_cfg    setup        9.7      9.6     11.6     11.6
+``s_axi_rready``     clk_cfg    hold       120.7    120.7     80.4     80.4
+``scan_in[0]``       clk_core   setup       32.7     32.6      6.0      5.9
+``scan_in[0]``       clk_core   hold        69.0     69.0     68.0     68.0
+``scan_in[4]``       clk_cfg    setup       -8.8     -9.1      1.3      1.0
+``scan_in[4]``       clk_cfg    hold       137.4    137.4     89.2     89.2
+``scan_in[5]``       clk_adc_x  setup       54.8     54.7     33.1     33.0
+``scan_in[5]``       clk_adc_x  hold        30.5     30.5     28.6     28.6
+``scan_en``          clk_core   setup      334.8    334.8    177.9    177.9
+``scan_en``          clk_core   hold       -58.4    -58.4    -16.2    -16.2
+``out_xi_valid``     clk_core   late       490.8    491.0    258.7    258.9
+``out_xi_valid``     clk_core   early      412.9    412.7    222.6    222.5
+``out_xq_data[0]``   clk_core   late       461.1    461.2    244.2    244.4
+``out_xq_data[0]``   clk_core   early      390.9    390.5    210.3    210.2
+``out_yq_data[39]``  clk_core   late       353.6    353.7    195.3    195.6
+``out_yq_data[39]``  clk_core   early      296.6    296.4    168.2    168.1
+``s_axi_bvalid``     clk_cfg    late       405.2    405.6    215.2    215.4
+``s_axi_bvalid``     clk_cfg    early      352.8    352.7    187.9    187.8
+``s_axi_awready``    clk_cfg    late       412.6    413.0    219.3    219.5
+``s_axi_awready``    clk_cfg    early      355.3    355.2    190.4    190.3
+``s_axi_rdata[3]``   clk_cfg    late       360.8    361.1    194.0    194.3
+``s_axi_rdata[3]``   clk_cfg    early      311.0    311.0    169.8    169.7
+``scan_out[0]``      clk_core   late       375.4    375.6    203.2    203.4
+``scan_out[0]``      clk_core   early      304.2    304.0    173.4    173.3
+``scan_out[7]``      clk_adc_c  late       266.7    266.8    135.5    135.7
+``scan_out[7]``      clk_adc_c  early      219.5    219.3    116.7    116.7
+==================== ========== ======= ======== ======== ======== ========
+
+All 100 figures pass, the largest difference being 0.40 ps (late
+clock-to-output of ``s_axi_awready`` at SS). Without the clock uncertainty
+on the view side the view's setup is 25 ps (45 ps on ``clk_cfg``) and its
+hold 8 ps below the block's, and without the derate its clock-to-output is
+the block's divided by 1.05 (late) and 0.95 (early). That is how we know
+what the views leave to the top.
+
+The fast view with the hold check of ``rx_xi_data[0]`` on the falling edge
+fails that one figure by 444.45 ps, half a converter period, and passes
+the other 49.
+
+Not checked
+~~~~~~~~~~~
+
+* The typical view against the block, and the reset ports' setup checks,
+  which the comparison leaves out.
+* The clock tree delays of the views against the block.
+* The abstract against the GDS, and routes to more than one pin per edge.
+* The written SDC files read back on the hand-off netlist and SPEF of the
+  current layout, and shift-mode timing through the views.
+* The views against flat timing of a top, since no top exists yet, and
+  power, which the views do not model.
