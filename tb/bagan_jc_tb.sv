@@ -121,6 +121,7 @@ module bagan_jc_tb;
   logic [31:0] random_state = 32'h2545F491;
   real period_ns = 0.8889;
   real watchdog_ns = 0.0;
+  int near_edge_ps = -1;
 
   task automatic fail(string message);
     errors++;
@@ -980,6 +981,16 @@ module bagan_jc_tb;
       adc_phase[conv] = random_real() * period_ns;
       adc_target[conv] = adc_phase[conv];
       for (int k = 0; k < PATTERN_SPAN; k++) drive_time[conv][k] = 0.0;
+    end
+
+    // +near_edge_ps=N starts every converter's edges within N ps of core edges and keeps
+    // their wander to 1 ps, which gives a synchronizer model with random resolution work
+    if ($value$plusargs("near_edge_ps=%d", near_edge_ps)) begin
+      for (int conv = 0; conv < 3; conv++) begin
+        adc_phase[conv] = near_core_edge(conv, 0.001 * (real'(random_below(2 * near_edge_ps + 1)) - real'(near_edge_ps)));
+        adc_target[conv] = adc_phase[conv];
+        adc_wander_limit[conv] = 0.001;
+      end
     end
     for (int i = 0; i < QUIET_LIMIT; i++) begin
       quiet_from[i] = 0;

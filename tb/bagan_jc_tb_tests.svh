@@ -517,6 +517,81 @@ task automatic test_reset_core();
   for (int lane = 0; lane < 4; lane++) latency_armed[lane] = 1'b0;
   set_lane_checks(1'b1, 1'b1);
   core_cycles(300);
+
+  // FILL read as a core reset arrives
+  // The configuration side samples the core-in-reset flag once per configuration cycle,
+  // so a read taken one core cycle after the core registers were cleared is still
+  // answered OKAY. It must then show the lanes' fills or their reset value of zero.
+  set_lane_checks(1'b0, 1'b0);
+  for (int trial = 0; trial < 8; trial++) begin
+    real when;
+    bit in_window;
+    when = -1.0 + 0.5 * real'(trial);
+    @(posedge clk_cfg);
+    fork
+      axi_read_raw(ADDR_FILL, data, response, completed);
+      begin
+        #((2.0 + when) * period_ns + 0.013);
+        rst_core_n = 1'b0;
+      end
+    join
+    in_window = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      if (int'(data[8 * lane +: 5]) < offset[lane] - 2 || int'(data[8 * lane +: 5]) > offset[lane] + 2) in_window = 1'b0;
+    note($sformatf("FILL read with a core reset %.1f cycles after the take point: %b %h", when, response, data));
+    if (!completed) fail($sformatf("FILL read with a core reset %.1f cycles after the take point did not complete", when));
+    else if (response == RESP_OKAY && data != '0 && ((data & 32'hE0E0E0E0) != '0 || !in_window))
+      fail($sformatf("FILL read as a core reset arrives answered OKAY with %h, neither the fills at offsets %0d %0d %0d %0d nor 0",
+                     data, offset[0], offset[1], offset[2], offset[3]));
+    core_cycles(16);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_cycles(8);
+    align(3'b111);
+    wait_outputs_valid(4'hF);
+    core_cycles(8);
+  end
+
+  // LMS at once after a core reset
+  // With no settling time and DELAY at 4 the LMS runs about 50 cycles after the reset,
+  // while a loop latency of 63 still reads history from before it. A clean tone restarts
+  // the estimate at exactly zero, so history cleared by the reset leaves every tap at zero.
+  find_taps();
+  write_expect(ADDR_SETTLE, 32'd0);
+  write_expect(ADDR_DELAY, 32'h04040404);
+  write_expect(ADDR_LOOP, 32'h0003_F4CA);
+  terr_fixed = '{8'd1, 8'd1, 8'hFF, 8'hFF};
+  terr_fixed_valid = 1'b1;
+  write_expect(ADDR_CONTROL, 32'h1);
+  for (int trial = 0; trial < 6; trial++) begin
+    tone_event_turns = 0.2;
+    tone_event_kind = TONE_EVENT_STEP;
+    tone_event_index = adc_index[CONV_C] + 8;
+    core_cycles(100);
+    tone_event_kind = 0;
+    read_expect(ADDR_ESTIMATE, data);
+    if (data[11:0] == '0) fail("the phase step before a core reset left the estimate at zero");
+    hold_core_reset(16);
+    response = RESP_SLVERR;
+    for (int attempt = 0; attempt < 8 && response != RESP_OKAY; attempt++)
+      axi_write_raw(ADDR_ALIGN, 32'h7, 4'hF, response, completed);
+    if (response != RESP_OKAY) fail($sformatf("no align taken after core reset %0d", trial));
+    core_cycles(150);
+    for (int lane = 0; lane < 4; lane++)
+      for (int tap = 0; tap < tmf_taps; tap++)
+        read_check(tap_address(lane, tap), '1, 32'h0, $sformatf("LMS run at once after core reset %0d", trial));
+  end
+  terr_fixed_valid = 1'b0;
+  write_expect(ADDR_CONTROL, 32'h0);
+  write_expect(ADDR_LOOP, 32'h0000_04CA);
+  write_expect(ADDR_SETTLE, 32'd16);
+  write_expect(ADDR_DELAY, 32'h15151515);
+  align(3'b111);
+  wait_outputs_valid(4'hF);
+  core_cycles(150);
+  for (int lane = 0; lane < 4; lane++) latency_armed[lane] = 1'b0;
+  set_lane_checks(1'b1, 1'b1);
+  core_cycles(100);
 endtask
 
 // Configuration reset alone: settings return, the core carries on

@@ -1,10 +1,11 @@
 # Checks run on every landing. Each step is a make target so that a failure
 # names itself; `make ci` runs them all and stops at none.
 
-CI_STEPS = ci-model ci-unit ci-bench place check-floorplan check-floorplan-bad check-place check-place-bad \
-           check-reset-x check-reset-x-bad ci-equiv ci-early
+CI_STEPS = ci-model ci-unit ci-bench ci-sync-random ci-sync-random-bad place check-floorplan check-floorplan-bad \
+           check-floorplan-fit-bad \
+           check-place check-place-bad check-reset-x check-reset-x-bad ci-equiv ci-early
 
-.PHONY: ci ci-model ci-unit ci-bench ci-equiv ci-early
+.PHONY: ci ci-model ci-unit ci-bench ci-sync-random ci-sync-random-bad ci-equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -24,6 +25,57 @@ ci-unit:
 
 ci-bench: $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
+
+# Bench runs with the synchronizer models of tb/sim in place of the RTL's, whose first
+# stages resolve a late input at random, on several seeds. Every run must pass and make
+# random decisions; the count of each kind is printed per run.
+SYNC_RANDOM_DIR   ?= $(BUILD)/ci/sync_random
+SYNC_RANDOM_SEEDS ?= 1 2 3 4
+SYNC_WINDOW_PS    ?= 10
+sync_random_rtl   ?= $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' rtl/files.f)
+sync_random_files  = $(foreach file,$(sync_random_rtl),$(or $(wildcard tb/sim/$(notdir $(file))),$(file)))
+sync_random_model  = ^SYNC MODEL seed [0-9]+ window [0-9]+ ps: data old ([0-9]+) new ([0-9]+), release old ([0-9]+) new ([0-9]+)$$
+
+ci-sync-random:
+	rm -rf $(SYNC_RANDOM_DIR) && mkdir -p $(SYNC_RANDOM_DIR)
+	printf '%s\n' models/fakeregfile_32x46.v models/fakeregfile_64x64.v tb/sim/jc_sync_sim_pkg.sv \
+	  $(sync_random_files) tb/jc_tb_pkg.sv tb/bagan_jc_tb.sv > $(SYNC_RANDOM_DIR)/sim.f
+	@failed=0; \
+	for run in align reset_adc; do \
+	  case $$run in \
+	    align) args="+test=align";; \
+	    reset_adc) args="+test=reset_adc +near_edge_ps=3";; \
+	  esac; \
+	  for seed in $(SYNC_RANDOM_SEEDS); do \
+	    log=$(SYNC_RANDOM_DIR)/$$run.$$seed.log; \
+	    status=0; \
+	    timeout 600 $(call SIM_RTL_RUN,$(SYNC_RANDOM_DIR)/sim.f,bagan_jc_tb,$$args +period_ns=0.8889 +sync_seed=$$seed \
+	      +sync_window_ps=$(SYNC_WINDOW_PS)) > $$log 2>&1 || status=$$?; \
+	    counts=$$(sed -nE 's/$(sync_random_model)/\1 \2 \3 \4/p' $$log); \
+	    read -r data_old data_new release_old release_new <<< "$$counts"; \
+	    if [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
+	    elif ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then verdict="FAIL (no BENCH PASS)"; \
+	    elif [ -z "$$counts" ]; then verdict="FAIL (no model summary)"; \
+	    elif [ $$((data_old + data_new + release_old + release_new)) -eq 0 ]; then verdict="FAIL (no random decision)"; \
+	    else verdict=PASS; fi; \
+	    printf '%-9s seed %-3s %-26s data old %-7s new %-7s release old %-3s new %s\n' $$run $$seed "$$verdict" \
+	      "$${data_old:--}" "$${data_new:--}" "$${release_old:--}" "$${release_new:--}"; \
+	    [ "$$verdict" = PASS ] || { failed=$$((failed + 1)); grep -m 5 -E 'ERROR|Error|BENCH FAIL' $$log; }; \
+	  done; \
+	done; \
+	echo "sync random: $$failed runs failed"; \
+	test $$failed -eq 0
+
+# Two planted faults: a design whose xq lane aligns on its own pointer, which only a
+# random resolution shows, and a window of zero, in which the models never draw.
+ci-sync-random-bad:
+	mkdir -p $(SYNC_RANDOM_DIR)-bad
+	sed -f tests/cases/sync_random_bad.sed rtl/bagan_jc.sv > $(SYNC_RANDOM_DIR)-bad/bagan_jc.sv
+	! cmp -s rtl/bagan_jc.sv $(SYNC_RANDOM_DIR)-bad/bagan_jc.sv
+	$(call expect_failure,$(MAKE) --no-print-directory ci-sync-random SYNC_RANDOM_DIR=$(SYNC_RANDOM_DIR)-bad/pair \
+	  sync_random_rtl="$(patsubst rtl/bagan_jc.sv,$(SYNC_RANDOM_DIR)-bad/bagan_jc.sv,$(sync_random_rtl))",$(SYNC_RANDOM_DIR)-bad/pair.txt,^align .*FAIL)
+	$(call expect_failure,$(MAKE) --no-print-directory -f Makefile -f tests/cases/sync_random_bad.settings.mk ci-sync-random \
+	  SYNC_RANDOM_DIR=$(SYNC_RANDOM_DIR)-bad/window,$(SYNC_RANDOM_DIR)-bad/window.txt,FAIL \(no random decision\))
 
 ci-equiv: $(BUILD)/place/placed.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/place/placed.v EQUIV_DIR=$(BUILD)/ci/equiv
