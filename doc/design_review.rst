@@ -28,8 +28,15 @@ First review
      - bench:align, 1,012 aligns at random offsets with two thirds of the
        converter edges within 3 ps of a core edge: each pair's captured
        pointers equal, pair outputs carry the same word in every cycle.
-       RTL simulation resolves a synchronizer the same way every time, so
-       the random old-or-new resolution is not modelled
+       ``make ci-sync-random`` (in CI): bench:align and bench:reset_adc
+       (every converter edge within 3 ps of a core edge) with the
+       synchronizer models of ``tb/sim``, which resolve each bit that
+       changes within 10 ps of a capturing edge to its old or new value at
+       random, seeds 1 to 4: all pass, with about 850,000 random
+       resolutions a align run and 70,000 a reset_adc run. With ``xq``
+       aligned on its own pointer every seed fails, while the RTL
+       synchronizers pass that design. Metastability beyond the first
+       stage and gate-level netlists are not modelled
    * - R2
      - high
      - Loading the read pointer at align makes its Gray bus jump, and the
