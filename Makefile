@@ -212,6 +212,27 @@ signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views)
 signoff-slack: $(final_dir)/$(DESIGN_NAME).gds $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical --out $(BUILD)/so_slack
 
+# Worst hold in each mode at SS and FF, register to register apart from the
+# port paths, on the final layout with the parasitics of the last whole
+# sign-off run. One corner is loaded a session.
+hold_dir  = $(BUILD)/hold
+HOLD_SPEF ?= $(BUILD)/signoff_full/parasitics/SS.spef
+hold_runs = func_SS func_FF shift_SS shift_FF
+
+.PHONY: hold-report
+hold-report: $(addprefix $(hold_dir)/,$(addsuffix .txt,$(hold_runs)))
+	@for run in $(hold_runs); do sed -n '/^mode/,/^all/p' $(hold_dir)/$$run.txt; done
+
+$(hold_dir)/%.txt: $(final_dir)/$(DESIGN_NAME).gds scripts/hold_report.tcl $(macro_views)
+	test -f $(HOLD_SPEF) || { echo "no parasitics $(HOLD_SPEF): run make signoff first"; exit 1; }
+	mkdir -p $(@D)
+	HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_SPEF=$(HOLD_SPEF) \
+	  STAGE_INPUT=$(final_dir)/$(DESIGN_NAME).odb SDC_FILE=constraints/bagan_jc_$(word 1,$(subst _, ,$*)).sdc \
+	  LIB_FILES='$(subst _SS_,_$(word 2,$(subst _, ,$*))_,$(LIB_FILES))' MACRO_LIB_FILES='$(macro_views)' \
+	  $(PNR_RUN_AT) 2 scripts/hold_report.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -q '^all ' $@.log || { echo "no hold figures in $@.log"; exit 1; }
+	mv $@.log $@
+
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/ir \
 	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(final_dir)
@@ -227,3 +248,6 @@ include scripts/checks.mk
 # pictures and hand-off views
 include flow/picture.mk
 include flow/handoff.mk
+
+# integration notes
+include scripts/integration.mk

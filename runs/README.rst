@@ -99,3 +99,13 @@ short record beside this table.
      - 0
      - 47,218
      - 6,891
+   * - :doc:`r09_outline_frozen`
+     - 1fa9d2c
+     - outline and pins frozen, whole sign-off PASS, record renewed
+     - +11.6 (sign-off)
+     - 0
+     - +16.8 SS, +7.6 FF (sign-off)
+     - 0
+     - 0
+     - 46,881
+     - 6,911
