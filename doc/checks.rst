@@ -138,10 +138,39 @@ even if the timer stays silent. The placement stage already runs
 cell is placed. The gate repeats both on the placed layout, where the
 cells' own supply pins must be joined too.
 
+Other checks
+------------
+
+Some checks of the project sit beside the layout steps that they judge,
+and each is shown to fail on a planted input as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - checks
+     - shown to fail on
+   * - ``check-floorplan`` (CI)
+     - the placed design and the settings against the floorplan and scan
+       targets (utilization, frozen outline and pins, keep-outs, pin
+       sides, macro orientation, chains, routing layers)
+     - ``check-floorplan-bad``
+   * - floorplan stage
+     - stops when the netlist needs more than 56 % of the frozen core
+     - ``check-floorplan-fit-bad`` (CI), a core 8 % narrower
+   * - ``ci-sync-random`` (CI)
+     - bench runs ``align`` and ``reset_adc`` with random synchronizer
+       resolution on four seeds (``tb/README.rst``)
+     - ``ci-sync-random-bad``
+   * - ``check-abstract``, ``compare-views``
+     - the hand-off views (``doc/handoff.rst``)
+     - ``check-abstract-bad``, ``compare-views-bad``
+
 Results
 -------
 
-On the final layout all six checks pass.
+On the final layout of run r09 all six checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +185,11 @@ On the final layout all six checks pass.
      - no unknown output, idle and random
      -
    * - Gray buses, worst spread and bit
-     - 37.5 ps, 217.1 ps
-     - 16.5 ps, 99.1 ps
+     - 26.1 ps, 132.2 ps
+     - 11.3 ps, 60.1 ps
    * - ``clk_core`` skew and insertion
-     - 38.4 ps, 206.0 ps
-     - 26.6 ps, 125.8 ps
+     - 41.2 ps, 209.8 ps
+     - 29.0 ps, 130.9 ps
    * - SLVT share, utilization
-     - 14.8 %, 57.3 %
+     - 15.2 %, 57.4 %
      -

@@ -3,10 +3,14 @@ bagan-jc floorplan
 
 The floorplan follows the data flow from west to east: converter lanes and
 their elastic buffers at the west edge, the clock-lane path along the middle
-rows, the delay buffers a third of the way east, and the filters and Farrow
-stages in the east half next to the corrected outputs. The outline, the
-macros and the pins are those of the netlist of commit d25258a (run r07),
-and are now frozen.
+rows, the delay buffers a third of the way east, and the filters in the
+east half next to the corrected outputs. The plan put the Farrow stages
+there too, but the placer keeps each lane's Farrow registers near the delay
+buffer that feeds them: those of ``xi`` sit in the north-west corner (mean
+position 28, 78 um in run r09), ``xq`` and ``yi`` near the middle of the
+north and south edges, and ``yq`` further east on the south edge. The output paths still meet their budgets. The
+outline, the macros and the pins are those of the netlist of commit d25258a
+(run r07), and are now frozen.
 
 Outline
 -------
