@@ -652,8 +652,8 @@ and the pins are now frozen, and a later netlist is placed in the same
 outline (:doc:`floorplan` gives the derivation).
 
 The planned size is the measured one. With ``TMF_TAPS`` at 6 the design
-has about 47,000 placed cells (47,218 in run r07), below the statement of
-work's estimate of 53,000. Synthesis alone gives these counts, none of
+has about 47,000 placed cells (47,218 in run r07, 46,881 in run r09 with
+the frozen outline), below the statement of work's estimate of 53,000. Synthesis alone gives these counts, none of
 which reaches the estimate:
 
 .. list-table::
@@ -698,17 +698,18 @@ which reaches the estimate:
 Power
 -----
 
-The power budget is 60 mW at the typical corner with the workload's
-activity. Each register-file macro counts at exactly 4 mW (64x64) or
-2.5 mW (32x46), 28.5 mW for the nine. The kit's views of these macros hold
-placeholder internal-power tables, which are not the macros' power, so
-power and drop are computed with copies of the views that leave those
-tables out (``make macro-views``). Read with them, the macros would count
-twice (84.3 mW for the nine) and the drop would read 6.75 %. The views'
-leakage of 0.13 mW a macro stays in, which errs on the safe side.
+The power budget is the measured 60.1 mW (run r09), at the typical corner
+with the workload's activity. Each register-file macro counts at exactly
+4 mW (64x64) or 2.5 mW (32x46), 28.5 mW for the nine. The kit's views of
+these macros hold placeholder internal-power tables, which are not the
+macros' power, so power and drop are computed with copies of the views that
+leave those tables out (``make macro-views``). Read with them, the macros
+would count twice (84.3 mW for the nine in run r07) and the drop would read
+6.75 %. The views' leakage of 0.13 mW a macro stays in, which errs on the
+safe side.
 
-Run r07 measured 59.8 mW, all of it an estimate because the macros have
-typical views only:
+Run r09 measured 60.1 mW (r07 59.8 mW), all of it an estimate because the
+macros have typical views only:
 
 .. list-table::
    :header-rows: 1
@@ -718,19 +719,19 @@ typical views only:
    * - clock tree
      - 6.6
    * - flip-flops
-     - 13.2
+     - 13.4
    * - combinational logic
-     - 10.2
+     - 10.4
    * - macros (28.5 counted, 1.2 view leakage, 0.1 pin switching)
      - 29.8
    * - total (leakage 1.3 of it)
-     - 59.8
+     - 60.1
 
-The first plan allowed about 20 mW for the logic and measured 31.3 mW. The
-difference lies in the flip-flops and the clock: the 6,903 flip-flops draw
-about 1.9 uW each at 1.125 GHz, mostly in their clock pins whatever the
+The first plan allowed about 20 mW for the logic, and 30.4 mW was measured.
+The difference lies in the flip-flops and the clock: the 6,903 flip-flops
+draw about 1.9 uW each at 1.125 GHz, mostly in their clock pins whatever the
 data, and the tree that drives them adds 6.6 mW. The combinational logic
-takes about what the plan expected.
+takes 10.4 mW.
 
 Rails run on M1 and M2, straps on M5 and M6, M7 straps at 10 um pitch or
 less with a pair over every macro, and wide M8 and M9 straps carry the
