@@ -109,3 +109,14 @@ short record beside this table.
      - 0
      - 46,881
      - 6,911
+   * - :doc:`r10_release_1_0`
+     - b01b2b8
+     - release 1.0: clean checkout to GDS, own checks, whole sign-off PASS,
+       ``--release`` PASS
+     - +11.6 (sign-off)
+     - 0
+     - +16.8 SS, +7.6 FF (sign-off)
+     - 0
+     - 0
+     - 46,881
+     - 6,911
