@@ -39,8 +39,8 @@ Data flow
 
 Every unit after the elastic buffers runs on ``clk_core``. The only
 asynchronous crossings are in the elastic buffers and in three small control
-paths (parity injection, overflow, converter reset), all listed under
-`Clock-domain crossings`_.
+paths (parity injection, overflow, converter reset), described under
+`Elastic buffers`_, `Converter-reset flag`_ and `Clocks and resets`_.
 
 
 Clocks and resets
