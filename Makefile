@@ -248,6 +248,10 @@ include scripts/checks.mk
 # pictures and hand-off views
 include flow/picture.mk
 include flow/handoff.mk
+include scripts/sdc_readback.mk
 
 # integration notes
 include scripts/integration.mk
+
+# functional ECO on the released layout
+include eco/eco.mk

@@ -1,0 +1,91 @@
+# Functional ECO 1 (release 1.1): timing-error polarity per data lane.
+#
+# Release 1.0's sources stay as they are. The ECO's RTL, model and bench are
+# patches in eco/$(ECO)/, applied to a copy under $(ECO_DIR)/src, from which
+# the ECO netlist is synthesized with the same script as release 1.0's.
+
+ECO         := terr_invert
+ECO_DIR     := $(BUILD)/$(ECO)
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED  := rtl tb model tests/test_model.py
+eco_copied_files = $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/rtl/files.f
+
+# The copy is made again when a patch or a copied file changes its content.
+$(ECO_DIR)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(eco_copied_files) | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/rtl/files.f: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for p in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$p || exit 1; done
+	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $@
+
+include tools/eco_synth.mk
+
+# The patch: the changed registers' cones of the ECO netlist, for release
+# 1.0's final database.
+ECO_PREFIX     := eco1
+eco_start_db   := $(final_dir)/$(DESIGN_NAME).odb
+eco_start_v    := $(final_dir)/$(DESIGN_NAME).v
+
+# Where the new netlist's cone equals an old one with one register in place
+# of another, the patch keeps the old cone and moves that register's pins
+# (eco/$(ECO)/rewire.txt: old and new register, one pair a line).
+eco_rewire = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' -e "s/^ *\([^ ]*\) *\([^ ]*\).*/--rewire '\1' '\2'/" eco/$(ECO)/rewire.txt)
+
+$(ECO)/patch_files = $(ECO_SYNTH_NETLIST) $(eco_start_v) scripts/eco_cones.py eco/$(ECO)/rewire.txt
+$(ECO)/patch_vars  = ECO_PREFIX SCAN_FLOP_SWAP
+$(ECO)/patch_after = final
+
+$(ECO_DIR)/patch/inputs.sha: $(BUILD)/final/inputs.sha $(ECO_SYNTH_NETLIST)
+
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha | $(final_dir)/$(DESIGN_NAME).gds
+	python3 scripts/eco_cones.py --old $(eco_start_v) --new $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --inserted-port 'scan_out*' --scan-swap $(SCAN_FLOP_SWAP) \
+	  --prefix $(ECO_PREFIX) $(eco_rewire) --frozen $(@D)/frozen.toml --tcl $@ --report $(@D)/report.txt
+
+# The ECO stage on the routed database, then fill and the GDS as for
+# release 1.0. After the first route, each round repairs on the extracted
+# wires of the one before, while any corner fails.
+ECO_FUNCTIONAL_ROUNDS = 3
+ECO_INVERTER          = INVx2_ASAP7_75t_SL
+$(ECO)/eco_files = $(late_files) flow/eco_functional.tcl
+$(ECO)/eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER SCAN_SYNC_FIRST \
+                   ECO_FUNCTIONAL_ROUNDS ECO_INVERTER
+$(ECO)/eco_after = $(ECO)/patch
+
+$(ECO)/final_files = $(late_files) flow/finish.tcl
+$(ECO)/final_vars  = FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY
+$(ECO)/final_after = $(ECO)/eco
+
+$(ECO_DIR)/eco/inputs.sha: $(ECO_DIR)/patch/inputs.sha
+$(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco/inputs.sha
+
+$(ECO_DIR)/eco/eco.odb: $(ECO_DIR)/eco/inputs.sha | $(ECO_DIR)/patch/patch.tcl
+	STAGE_DIR=$(@D) STAGE_INPUT=$(eco_start_db) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  ECO_FUNCTIONAL_ROUNDS=$(ECO_FUNCTIONAL_ROUNDS) ECO_INVERTER=$(ECO_INVERTER) $(PNR_RUN) flow/eco_functional.tcl 2>&1 | tee $(@D)/eco.log; exit $${PIPESTATUS[0]}
+
+eco_final_dir = $(ECO_DIR)/final
+
+$(eco_final_dir)/$(DESIGN_NAME).def: $(ECO_DIR)/final/inputs.sha | $(ECO_DIR)/eco/eco.odb
+	STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_DIR)/eco/eco.odb \
+	  $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(@D)/finish.log; exit $${PIPESTATUS[0]}
+
+$(eco_final_dir)/$(DESIGN_NAME).gds: $(eco_final_dir)/$(DESIGN_NAME).def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(lef_files),<lef-files>$(realpath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(eco_final_dir)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(realpath $<) -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(eco_final_dir)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(eco_final_dir)/gds.log; exit $${PIPESTATUS[0]}
+
+.PHONY: eco-patch eco-layout
+eco-patch: $(ECO_DIR)/patch/patch.tcl
+eco-layout: $(eco_final_dir)/$(DESIGN_NAME).gds
