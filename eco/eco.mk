@@ -28,6 +28,7 @@ $(ECO_SRC)/rtl/files.f: $(ECO_DIR)/src.sha
 	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $@
 
 include tools/eco_synth.mk
+include eco/bench.mk
 
 # The patch: the changed registers' cones of the ECO netlist, for release
 # 1.0's final database.
@@ -49,7 +50,7 @@ $(ECO_DIR)/patch/inputs.sha: $(BUILD)/final/inputs.sha $(ECO_SYNTH_NETLIST)
 $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha | $(final_dir)/$(DESIGN_NAME).gds
 	python3 scripts/eco_cones.py --old $(eco_start_v) --new $(ECO_SYNTH_NETLIST) \
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --inserted-port 'scan_out*' --scan-swap $(SCAN_FLOP_SWAP) \
-	  --prefix $(ECO_PREFIX) $(eco_rewire) --frozen $(@D)/frozen.toml --tcl $@ --report $(@D)/report.txt
+	  --prefix $(ECO_PREFIX) --inverter $(ECO_INVERTER) $(eco_rewire) --frozen $(@D)/frozen.toml --tcl $@ --report $(@D)/report.txt
 
 # The ECO stage on the routed database, then fill and the GDS as for
 # release 1.0. After the first route, each round repairs on the extracted
@@ -89,3 +90,15 @@ $(eco_final_dir)/$(DESIGN_NAME).gds: $(eco_final_dir)/$(DESIGN_NAME).def
 .PHONY: eco-patch eco-layout
 eco-patch: $(ECO_DIR)/patch/patch.tcl
 eco-layout: $(eco_final_dir)/$(DESIGN_NAME).gds
+
+# The project's own checks on the ECO layout, with the patched RTL for the
+# four-state reset simulation. The placement gate reads release 1.0's placed
+# database, which the ECO does not change.
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+
+# Each check was seen failing on its planted fault on release 1.0's layout.
+.PHONY: eco-checks
+eco-checks: $(eco_final_dir)/$(DESIGN_NAME).gds $(ECO_SRC)/rtl/files.f
+	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) \
+	  CHECK_NETLIST=$(eco_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(eco_final_dir)/$(DESIGN_NAME).odb \
+	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f)"

@@ -85,7 +85,8 @@
       "build/terr_invert/src/tb"
     ],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/bench",
+      "tests/cases/terr_invert"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,
