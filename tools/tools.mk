@@ -65,19 +65,21 @@ SIM_RUN      = poppy sim --threads $(SIM_THREADS)
 # folder below. The scan outputs are taken off both designs, and scan
 # enable is held low.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_FILES   ?= rtl/files.f
+EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
 EQUIV_DIR     ?= build/equiv
 EQUIV_THREADS ?= 6
 EQUIV_WALL_S  ?= 3600
 EQUIV_RUN      = eqcheck --config
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) tools/equiv.yaml.in tools/drop_outputs.py
+equiv: $(EQUIV_NETLIST) $(EQUIV_FILES) tools/equiv.yaml.in tools/drop_outputs.py
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
 	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v -f rtl/files.f
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v -f $(EQUIV_FILES)
 	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	  -e "s|@LIBS@|$$(printf "'%s', " $(SYNTH_LIBS) | sed 's/, $$//')|" \
 	  tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
