@@ -203,10 +203,35 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early_place
 
 
-# Whole sign-off from the sources, after the project's own checks.
-signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views)
+# Whole sign-off from the sources: release 1.0, then the ECO on its routed
+# database, the own checks on both layouts, and both configurations, one
+# after the other.
+signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-layout eco-synth-patch
 	$(MAKE) checks
+	$(MAKE) eco-checks
+	$(MAKE) eco-equiv-patched
 	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff_full
+	signoff run signoff/$(DESIGN_NAME)-$(ECO).toml --out $(ECO_DIR)/signoff_full
+
+# The DRC deck runs on a draw of the die's windows. These runs draw others,
+# each with a seed and a folder of its own, and the script lists which
+# windows each run checked and which none did.
+DRC_CONFIG ?= $(DESIGN_NAME)
+DRC_SEEDS  ?= 1 2 3 4 5 6 7 8
+DRC_THREADS ?= 3
+drc_seed_dir = $(BUILD)/drc_seeds/$(DRC_CONFIG)
+
+.PHONY: drc-windows
+drc-windows: $(macro_views)
+	mkdir -p $(drc_seed_dir)
+	for seed in $(DRC_SEEDS); do \
+	  test -f $(drc_seed_dir)/seed$$seed/report.json || \
+	    signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_THREADS) \
+	      --out $(drc_seed_dir)/seed$$seed > $(drc_seed_dir)/seed$$seed.log 2>&1; \
+	  grep -q '^PASS  drc' $(drc_seed_dir)/seed$$seed.log || { tail -5 $(drc_seed_dir)/seed$$seed.log; exit 1; }; \
+	done
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py --width $(word 3,$(DIE_AREA)) --height $(word 4,$(DIE_AREA)) \
+	  $(DRC_EXTRA_RUNS) $(addprefix $(drc_seed_dir)/seed,$(DRC_SEEDS))
 
 # timing and electrical checks alone, between layouts
 signoff-slack: $(final_dir)/$(DESIGN_NAME).gds $(macro_views)

@@ -52,6 +52,28 @@ $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha | $(final_dir)/$(DESIGN_
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --inserted-port 'scan_out*' --scan-swap $(SCAN_FLOP_SWAP) \
 	  --prefix $(ECO_PREFIX) --inverter $(ECO_INVERTER) $(eco_rewire) --frozen $(@D)/frozen.toml --tcl $@ --report $(@D)/report.txt
 
+# The ECO's synthesis netlist for sign-off: the same patch against release
+# 1.0's synthesis netlist. A fresh synthesis of the patched RTL restructures
+# multipliers that the RTL change does not touch, and equivalence cannot
+# decide 25 of their points against the layout; patched like the layout,
+# the netlist keeps release 1.0's structure wherever the function stayed.
+ECO_SIGNOFF_NETLIST := $(ECO_DIR)/synth_patch/$(DESIGN_NAME).v
+
+$(ECO)/synth_patch_files = $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py eco/$(ECO)/rewire.txt
+$(ECO)/synth_patch_vars  = ECO_PREFIX SCAN_FLOP_SWAP ECO_INVERTER
+$(ECO)/synth_patch_after =
+
+$(ECO_DIR)/synth_patch/inputs.sha: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
+
+$(ECO_SIGNOFF_NETLIST): $(ECO_DIR)/synth_patch/inputs.sha
+	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --inserted-port 'scan_out*' --scan-swap $(SCAN_FLOP_SWAP) \
+	  --prefix $(ECO_PREFIX) --inverter $(ECO_INVERTER) $(eco_rewire) --netlist $@ \
+	  --tcl $(@D)/patch.tcl --report $(@D)/report.txt
+
+.PHONY: eco-synth-patch
+eco-synth-patch: $(ECO_SIGNOFF_NETLIST)
+
 # The ECO stage on the routed database, then fill and the GDS as for
 # release 1.0. After the first route, each round repairs on the extracted
 # wires of the one before, while any corner fails.
@@ -102,3 +124,66 @@ eco-checks: $(eco_final_dir)/$(DESIGN_NAME).gds $(ECO_SRC)/rtl/files.f
 	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) \
 	  CHECK_NETLIST=$(eco_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(eco_final_dir)/$(DESIGN_NAME).odb \
 	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f)"
+
+# Worst slack of the LMS update paths (into each lane's taps), setup at SS
+# and hold at FF, on a layout with the parasitics of its last sign-off run.
+# $(call lms_slack,FINAL_DIR,SIGNOFF_DIR,OUTPUT)
+define lms_slack
+test -f $(1)/$(DESIGN_NAME).odb && test -f $(2)/parasitics/SS.spef && test -f $(2)/parasitics/FF.spef || \
+  { echo "lms-slack: no layout in $(1) or no parasitics in $(2)"; exit 1; }
+mkdir -p $(dir $(3))
+rm -f $(3)
+for run in setup:SS hold:FF; do check=$${run%:*}; corner=$${run#*:}; \
+  LMS_CHECK=$$check LMS_CORNER=$$corner LMS_SPEF=$(2)/parasitics/$$corner.spef STAGE_INPUT=$(1)/$(DESIGN_NAME).odb \
+  SDC_FILE=constraints/bagan_jc_func.sdc LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" MACRO_LIB_FILES='$(macro_views)' \
+    $(PNR_RUN_AT) 2 scripts/lms_slack.tcl > $(3).$$corner.log 2>&1 || { tail -5 $(3).$$corner.log; exit 1; }; \
+  grep '^lms ' $(3).$$corner.log >> $(3); \
+done
+test $$(grep -c '^lms ' $(3)) -eq 8 || { echo "lms-slack: missing figures in $(3)"; exit 1; }
+cat $(3)
+endef
+
+.PHONY: lms-slack
+lms-slack: $(macro_views)
+	@echo "release 1.0"; $(call lms_slack,$(final_dir),$(BUILD)/signoff_full,$(ECO_DIR)/lms_slack/release.txt)
+	@echo "ECO"; $(call lms_slack,$(eco_final_dir),$(ECO_DIR)/signoff_full,$(ECO_DIR)/lms_slack/eco.txt)
+
+# Hand-off views of the ECO layout and their checks, as for release 1.0,
+# in $(ECO_DIR)/handoff. make handoff builds both.
+eco_handoff_vars = handoff_final=$(eco_final_dir) handoff_dir=$(ECO_DIR)/handoff \
+                   handoff_check_dir=$(ECO_DIR)/handoff_check ECO_HANDOFF_NESTED=1
+
+.PHONY: eco-handoff eco-handoff-checks
+eco-handoff: $(eco_final_dir)/$(DESIGN_NAME).gds
+	$(MAKE) --no-print-directory handoff $(eco_handoff_vars)
+
+eco-handoff-checks: eco-handoff
+	$(MAKE) --no-print-directory check-abstract compare-views $(eco_handoff_vars)
+
+ifeq ($(ECO_HANDOFF_NESTED),)
+handoff: eco-handoff
+endif
+
+# Equivalence with the patched RTL: of the fresh synthesis (eco-equiv, in
+# CI) and of the patched one that sign-off reads (eco-equiv-patched).
+.PHONY: eco-equiv eco-equiv-patched
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_FILES=$(ECO_SRC)/rtl/files.f \
+	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(ECO_DIR)/ci_equiv
+
+eco-equiv-patched: $(ECO_SIGNOFF_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SIGNOFF_NETLIST) EQUIV_FILES=$(ECO_SRC)/rtl/files.f \
+	  EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_DIR=$(ECO_DIR)/equiv_patched
+
+# The hand-off SDC read back and the integration tables on the ECO layout
+.PHONY: eco-sdc-readback eco-integration-figures
+eco-sdc-readback:
+	$(MAKE) --no-print-directory sdc-readback READBACK_FINAL=$(eco_final_dir) READBACK_HANDOFF=$(ECO_DIR)/handoff \
+	  READBACK_SIGNOFF=$(ECO_DIR)/signoff_full READBACK_DIR=$(ECO_DIR)/sdc_readback
+
+eco-integration-figures:
+	$(MAKE) --no-print-directory integration-figures INTEGRATION_DIR=$(ECO_DIR)/integration \
+	  INTEGRATION_DB=$(eco_final_dir)/$(DESIGN_NAME).odb INTEGRATION_DEF=$(eco_final_dir)/$(DESIGN_NAME).def \
+	  INTEGRATION_SPEF=$(eco_final_dir)/final.spef INTEGRATION_NETLIST=$(eco_final_dir)/$(DESIGN_NAME).v \
+	  INTEGRATION_SIGNOFF=$(ECO_DIR)/signoff_full/report.json INTEGRATION_LIB=$(ECO_DIR)/handoff/$(DESIGN_NAME)_FF.lib \
+	  INTEGRATION_DOC=doc/integration/$(ECO)

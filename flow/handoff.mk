@@ -4,16 +4,17 @@
 # session that holds its own corner alone, because with several corners
 # loaded every view gets the slow clock-to-output. ASAP7 has one set of
 # extraction rules, so the final SPEF serves every corner.
+handoff_final   = $(final_dir)
 handoff_dir     = $(BUILD)/handoff
 handoff_corners = SS FF TT
 handoff_libs    = $(foreach corner,$(handoff_corners),$(handoff_dir)/$(DESIGN_NAME)_$(corner).lib)
 handoff_views   = $(addprefix $(handoff_dir)/$(DESIGN_NAME),.gds .lef .v .spef _func.sdc _shift.sdc) $(handoff_libs)
-handoff_inputs  = $(final_dir)/$(DESIGN_NAME).gds flow/setup.tcl flow/handoff.tcl
+handoff_inputs  = $(handoff_final)/$(DESIGN_NAME).gds flow/setup.tcl flow/handoff.tcl
 
 # The views take their own thread count, because the flow's is one of the
 # layout stages' settings.
 HANDOFF_THREADS ?= 4
-handoff_run     = STAGE_INPUT=$(final_dir)/$(DESIGN_NAME).odb HANDOFF_SPEF=$(final_dir)/final.spef \
+handoff_run     = STAGE_INPUT=$(handoff_final)/$(DESIGN_NAME).odb HANDOFF_SPEF=$(handoff_final)/final.spef \
                   $(PNR_RUN_AT) $(HANDOFF_THREADS) flow/handoff.tcl
 
 view_libs_SS = $(LIB_FILES) $(MACRO_LIB_FILES)
@@ -30,14 +31,14 @@ HANDOFF_SUPPLY_CLEARANCE = 1.0
 
 handoff: $(handoff_views)
 
-$(handoff_dir)/$(DESIGN_NAME).gds: $(final_dir)/$(DESIGN_NAME).gds
+$(handoff_dir)/$(DESIGN_NAME).gds: $(handoff_final)/$(DESIGN_NAME).gds
 	mkdir -p $(@D) && cp $< $@
 
-$(handoff_dir)/$(DESIGN_NAME).v: $(final_dir)/$(DESIGN_NAME).gds
-	mkdir -p $(@D) && cp $(final_dir)/$(DESIGN_NAME).v $@
+$(handoff_dir)/$(DESIGN_NAME).v: $(handoff_final)/$(DESIGN_NAME).gds
+	mkdir -p $(@D) && cp $(handoff_final)/$(DESIGN_NAME).v $@
 
-$(handoff_dir)/$(DESIGN_NAME).spef: $(final_dir)/$(DESIGN_NAME).gds
-	mkdir -p $(@D) && cp $(final_dir)/final.spef $@
+$(handoff_dir)/$(DESIGN_NAME).spef: $(handoff_final)/$(DESIGN_NAME).gds
+	mkdir -p $(@D) && cp $(handoff_final)/final.spef $@
 
 $(handoff_dir)/$(DESIGN_NAME).lef: $(handoff_inputs) scripts/open_supply_pins.py
 	mkdir -p $(@D)
@@ -99,14 +100,14 @@ COMPARE_LOAD    = 4
 COMPARE_TOLERANCE = 1.0
 
 compare-views:
-	$(call need_views,$(final_dir)/$(DESIGN_NAME).odb $(final_dir)/final.spef $(COMPARE_VIEWS))
+	$(call need_views,$(handoff_final)/$(DESIGN_NAME).odb $(handoff_final)/final.spef $(COMPARE_VIEWS))
 	mkdir -p $(compare_dir)
 	for view in $(COMPARE_VIEWS); do \
 	  corner=$$(basename $$view .lib); corner=$${corner##*_}; \
 	  for side in flat view; do \
 	    COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_DIR=$(compare_dir) COMPARE_VIEW=$$view \
-	    COMPARE_SLEW=$(COMPARE_SLEW) COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_SPEF=$(final_dir)/final.spef \
-	    STAGE_INPUT=$(final_dir)/$(DESIGN_NAME).odb SDC_FILE=constraints/bagan_jc_views.sdc \
+	    COMPARE_SLEW=$(COMPARE_SLEW) COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_SPEF=$(handoff_final)/final.spef \
+	    STAGE_INPUT=$(handoff_final)/$(DESIGN_NAME).odb SDC_FILE=constraints/bagan_jc_views.sdc \
 	    LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" \
 	      $(PNR_RUN_AT) $(HANDOFF_THREADS) scripts/compare_views.tcl > $(compare_dir)/$${side}_$$corner.log 2>&1 || \
 	      { tail -20 $(compare_dir)/$${side}_$$corner.log; exit 1; }; \

@@ -20,7 +20,9 @@ import re
 import sys
 from collections import defaultdict
 
-WORDS = 8192
+WORDS = 65536
+# probability of a one: 1/2, 1/8, 7/8, 1/32, 31/32, 1/4, 3/4, 1/2
+SHAPES = [(0, 0), (2, 0), (0, 2), (4, 0), (0, 4), (1, 0), (0, 1), (0, 0)]
 
 
 # Liberty: pin directions, combinational functions, sequential cells
@@ -95,7 +97,7 @@ class Netlist:
             text = handle.read()
         text = re.sub(r"//[^\n]*", "", text)
         self.ports = {}
-        for direction, width, names in re.findall(r"\b(input|output|inout)\s*(\[[^\]]*\])?\s*([^;]+);", text):
+        for direction, width, names in re.findall(r"(?:^|;)\s*(input|output|inout)(?:\s+|(?=\[))(\[[^\]]*\])?\s*([^;]+);", text, re.M):
             for name in names.split(","):
                 name = name.strip()
                 if width:
@@ -168,18 +170,18 @@ class Simulator:
         self.functions = {}
 
     def source(self, key):
-        # a quarter of the patterns each at a probability of one of 1/2, 1/8,
-        # 7/8 and 1/2, so that wide conditions come true often enough
+        # each eighth of the patterns at its own probability of a one, so
+        # that wide conditions come true often enough
         generator = random.Random("%d:%s" % (self.seed, key))
-        quarter = WORDS // 4
+        part = WORDS // len(SHAPES)
         value = 0
-        for step, shape in enumerate(("half", "low", "high", "half")):
-            bits = generator.getrandbits(quarter)
-            if shape == "low":
-                bits &= generator.getrandbits(quarter) & generator.getrandbits(quarter)
-            elif shape == "high":
-                bits |= generator.getrandbits(quarter) | generator.getrandbits(quarter)
-            value |= bits << (step * quarter)
+        for step, (ands, ors) in enumerate(SHAPES):
+            bits = generator.getrandbits(part)
+            for _ in range(ands):
+                bits &= generator.getrandbits(part)
+            for _ in range(ors):
+                bits |= generator.getrandbits(part)
+            value |= bits << (step * part)
         return value
 
     def value(self, net):
@@ -266,12 +268,14 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--scan-swap", nargs=2, metavar=("PLAIN", "SCAN"), default=("DFFHQN", "SDFH"))
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--inverter", default="INVx2_ASAP7_75t_SL", help="cell for pins that keep an inverted old value")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="output ports that the layout adds (scan), not compared")
     parser.add_argument("--rewire", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
                         help="a new register that may take an old one's place in the changed cones")
     parser.add_argument("--frozen", help="sign-off include with the [frozen] except list of the patch")
+    parser.add_argument("--netlist", help="the patched netlist, as Verilog")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -310,19 +314,6 @@ def main():
             changed.append(key)
             structural += 1
 
-    rewired_pins = []
-    for old_register, new_register in args.rewire:
-        old_register = find_inst(old, old_register)
-        new_register = find_inst(new, new_register)
-        if new_register not in new_registers:
-            raise SystemExit("eco: %s is not a new register" % new_register)
-        moves, resolved = rectify(old, new, cells, old_sim, new_sim, old_points, new_points,
-                                  old_register, new_register)
-        rewired_pins.append((old_register, new_register, moves))
-        changed = [key for key in changed if key not in resolved]
-        print("eco: %s takes the place of %s at %d pins, %d endpoints match" %
-              (new_register, old_register, sum(1 for move in moves if move[2] == "new"), len(resolved)))
-
     # old nets by function; a net driven by a logic cell is preferred to a
     # buffered copy, then the net with fewer loads
     buffers = re.compile(r"^(BUF|HB)")
@@ -338,60 +329,54 @@ def main():
         if best is None or rank < best[0]:
             by_value[value] = (rank, net)
 
-    added = {}
-    added_nets = {}
-    order = []
-    counter = [0]
+    # A rewiring is chosen on the patterns and checked, like the rest of the
+    # patch, on two other draws. The patterns on which a check fails join
+    # those of the next choice.
+    pairs = []
+    for old_register, new_register in args.rewire:
+        old_register = find_inst(old, old_register)
+        new_register = find_inst(new, new_register)
+        if new_register not in new_registers:
+            raise SystemExit("eco: %s is not a new register" % new_register)
+        pairs.append((old_register, new_register))
+    extra = {pair: [] for pair in pairs}
+    no_match = set()
+    unresolved = list(changed)
+    for attempt in range(1, 9):
+        rewired_pins = []
+        rectified = []
+        changed = list(unresolved)
+        for old_register, new_register in pairs:
+            moves, resolved = rectify(old, new, cells, [(old_sim, new_sim)] + extra[(old_register, new_register)],
+                                      old_points, new_points, old_register, new_register)
+            rewired_pins.append((old_register, new_register, moves))
+            rectified.append((old_register, new_register, moves, resolved))
+            changed = [key for key in changed if key not in resolved]
+        affected = sorted(set(changed) | {key for _, _, _, resolved in rectified for key in resolved}
+                          | {key for key in new_points if key.split("/")[0] in new_registers})
+        added, order, rewires, registers = build_patch(args, new, cells, new_sim, new_points, changed,
+                                                       new_registers, by_value, depends | no_match)
+        patched = patched_netlist(old, cells, added, rewires, registers, rewired_pins, args)
+        seeds = (args.seed + 100 * attempt + 1, args.seed + 100 * attempt + 2)
+        failing = verify(patched, new, cells, args, affected, seeds)
+        print("eco: patch %d, %d cells copied, %d pins rewired, %d of %d endpoints differ on other patterns" %
+              (attempt, len(added), sum(len(moves) for _, _, moves in rewired_pins), len(failing), len(affected)))
+        if not failing:
+            break
+        plain = set(failing)
+        for old_register, new_register, moves, resolved in rectified:
+            keys = sorted(key for key in failing if key in resolved)
+            if keys:
+                plain -= set(keys)
+                extra[(old_register, new_register)].extend(
+                    counterexamples(old, new, cells, args, keys, old_points, new_points, patched, seeds))
+        no_match |= fan_in(new, cells, [new_points[key] for key in sorted(plain)])
+    else:
+        raise SystemExit("eco: the patch still differs at %s" % sorted(failing)[:5])
+    for old_register, new_register, moves in rewired_pins:
+        print("eco: %s takes the place of %s, %d pins keep the old value" %
+              (new_register, old_register, sum(1 for move in moves if move[2] == "old")))
 
-    def resolve(net):
-        if net in added_nets:
-            return added_nets[net]
-        if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
-            return net
-        value = new_sim.value(net)
-        driver = new.driver.get(net)
-        if driver and driver[0] != "<port>" and driver[0] in new_registers:
-            name = "%s_q_%s" % (args.prefix, re.sub(r"\W", "_", driver[0]))
-            added_nets[net] = name
-            return name
-        if value in by_value and net not in depends:
-            added_nets[net] = by_value[value][1]
-            return added_nets[net]
-        if driver is None or driver[0] == "<port>":
-            raise SystemExit("eco: net %s has no match in the layout" % net)
-        inst, pin = driver
-        counter[0] += 1
-        name = "%s_n%d" % (args.prefix, counter[0])
-        added_nets[net] = name
-        if inst not in added:
-            master, pins = new.insts[inst]
-            added[inst] = {"name": "%s_g%d" % (args.prefix, len(added) + 1), "master": master, "pins": {}}
-            for input_pin in cells[master]["in"]:
-                if input_pin in pins:
-                    added[inst]["pins"][input_pin] = resolve(pins[input_pin])
-            order.append(inst)
-        added[inst]["pins"][pin] = name
-        return name
-
-    rewires = []
-    for key in changed:
-        inst, pin = key.split("/", 1)
-        if inst == "<port>":
-            raise SystemExit("eco: output port %s changed; not supported" % pin)
-        rewires.append((inst, pin, resolve(new_points[key])))
-
-    registers = []
-    for inst in new_registers:
-        master, pins = new.insts[inst]
-        plain, scan = args.scan_swap
-        scan_master = master.replace(plain, scan, 1) if master.startswith(plain) else master
-        connections = {}
-        for pin in cells[master]["in"]:
-            if pin in pins and pin != "CLK":
-                connections[pin] = resolve(pins[pin])
-        clock = clock_port(new, cells, pins.get("CLK"))
-        qn_net = "%s_q_%s" % (args.prefix, re.sub(r"\W", "_", inst))
-        registers.append({"name": inst.replace("[", "\\[").replace("]", "\\]"), "master": scan_master, "pins": connections, "clock": clock, "qn": qn_net})
     # old gates that drive no endpoint once the endpoints are rewired; gates
     # that drove none before are left alone
     rewired = {(inst, pin) for inst, pin, _ in rewires}
@@ -422,13 +407,12 @@ def main():
 
     with open(args.tcl, "w") as tcl:
         tcl.write("# generated by scripts/eco_cones.py from %s and %s\n" % (args.old, args.new))
-        for inst in order:
-            item = added[inst]
+        for item in order:
             connections = " ".join("%s {%s}" % (pin, net) for pin, net in sorted(item["pins"].items()))
             tcl.write("eco_add_cell %s %s {%s}\n" % (item["name"], item["master"], connections))
         for register in registers:
             connections = " ".join("%s {%s}" % (pin, net) for pin, net in sorted(register["pins"].items()))
-            tcl.write("eco_add_register {%s} %s %s {%s} {%s}\n" % (register["name"], register["master"],
+            tcl.write("eco_add_register {%s} %s %s {%s} {%s}\n" % (escaped(register["name"]), register["master"],
                                                                    register["clock"], register["qn"], connections))
         for old_register, new_register, moves in rewired_pins:
             qn_net = "%s_q_%s" % (args.prefix, re.sub(r"\W", "_", new_register))
@@ -458,6 +442,21 @@ def main():
             for inst in new_registers:
                 frozen.write('    "%s",\n' % inst)
             frozen.write("]\n")
+
+    if args.netlist:
+        # registers as synthesis maps them, on the new netlist's clock
+        plain = []
+        for register in registers:
+            master, pins = new.insts[register["name"]]
+            copy = dict(register, master=master, pins=dict(register["pins"], CLK=pins["CLK"]))
+            plain.append(copy)
+        final = patched_netlist(old, cells, dict(enumerate(order)), rewires, plain, rewired_pins, args)
+        for inst in dead:
+            del final.insts[inst]
+        for inst in old_registers:
+            del final.insts[inst]
+        write_verilog(final, cells, old_module_name(args.old), args.netlist,
+                      "generated by scripts/eco_cones.py: %s with the patch from %s" % (args.old, args.new))
 
     with open(args.report, "w") as report:
         report.write("patterns %d\n" % WORDS)
@@ -512,6 +511,229 @@ def new_dependence(netlist, cells, registers):
     return {net for net, flag in depends.items() if flag}
 
 
+def old_module_name(path):
+    with open(path) as handle:
+        match = re.search(r"\bmodule\s+(\w+)", handle.read())
+    return match.group(1)
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    bus = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_$]*)\[(\d+)\]", name)
+    if bus:
+        return name
+    return "\\" + name + " "
+
+
+def write_verilog(netlist, cells, module, path, header):
+    buses = {}
+    for port, direction in netlist.ports.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+        base, bit = (match.group(1), int(match.group(2))) if match else (port, None)
+        buses.setdefault(base, [direction, []])[1].append(bit)
+    nets = set()
+    for master, pins in netlist.insts.values():
+        nets.update(pins.values())
+    port_names = set(netlist.ports)
+    with open(path, "w") as out:
+        out.write("// %s\n" % header)
+        out.write("module %s (%s);\n" % (module, ", ".join(sorted(buses))))
+        for base, (direction, bits) in sorted(buses.items()):
+            if bits == [None]:
+                out.write("  %s %s;\n" % (direction, base))
+            else:
+                out.write("  %s [%d:%d] %s;\n" % (direction, max(bits), min(bits), base))
+        for net in sorted(nets):
+            if net in port_names or net.startswith("1'") or re.fullmatch(r"\w+\[\d+\]", net) and \
+                    net.split("[")[0] in buses:
+                continue
+            out.write("  wire %s;\n" % verilog_name(net))
+        for name, (master, pins) in netlist.insts.items():
+            groups = {}
+            for pin, net in pins.items():
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                if match:
+                    groups.setdefault(match.group(1), {})[int(match.group(2))] = net
+                else:
+                    groups[pin] = net
+            connections = []
+            for pin, net in groups.items():
+                if isinstance(net, dict):
+                    bits = [verilog_name(net[bit]) if bit in net else "" for bit in range(max(net), -1, -1)]
+                    connections.append(".%s({%s})" % (pin, ", ".join(bits)))
+                else:
+                    connections.append(".%s(%s)" % (pin, verilog_name(net)))
+            out.write("  %s %s (%s);\n" % (master, verilog_name(name), ", ".join(connections)))
+        out.write("endmodule\n")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def build_patch(args, new, cells, new_sim, new_points, changed, new_registers, by_value, unmatched):
+    """Cells to copy, endpoint pins to reconnect and registers to add. A net
+    in unmatched is always copied, never taken from the layout."""
+    added = {}
+    added_nets = {}
+    order = []
+    counter = [0]
+
+    def resolve(net):
+        if net in added_nets:
+            return added_nets[net]
+        if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+            return net
+        value = new_sim.value(net)
+        driver = new.driver.get(net)
+        if driver and driver[0] != "<port>" and driver[0] in new_registers:
+            name = "%s_q_%s" % (args.prefix, re.sub(r"\W", "_", driver[0]))
+            added_nets[net] = name
+            return name
+        if value in by_value and net not in unmatched:
+            added_nets[net] = by_value[value][1]
+            return added_nets[net]
+        if driver is None or driver[0] == "<port>":
+            raise SystemExit("eco: net %s has no match in the layout" % net)
+        inst, pin = driver
+        if not is_logic(cells[new.insts[inst][0]]):
+            raise SystemExit("eco: output %s of %s has no match in the layout" % (pin, inst))
+        counter[0] += 1
+        name = "%s_n%d" % (args.prefix, counter[0])
+        added_nets[net] = name
+        if inst not in added:
+            master, pins = new.insts[inst]
+            added[inst] = {"name": "%s_g%d" % (args.prefix, len(added) + 1), "master": master, "pins": {}}
+            for input_pin in cells[master]["in"]:
+                if input_pin in pins:
+                    added[inst]["pins"][input_pin] = resolve(pins[input_pin])
+            order.append(inst)
+        added[inst]["pins"][pin] = name
+        return name
+
+    rewires = []
+    for key in changed:
+        inst, pin = key.split("/", 1)
+        if inst == "<port>":
+            raise SystemExit("eco: output port %s changed; not supported" % pin)
+        rewires.append((inst, pin, resolve(new_points[key])))
+
+    registers = []
+    for inst in new_registers:
+        master, pins = new.insts[inst]
+        plain, scan = args.scan_swap
+        scan_master = master.replace(plain, scan, 1) if master.startswith(plain) else master
+        connections = {}
+        for pin in cells[master]["in"]:
+            if pin in pins and pin != "CLK":
+                connections[pin] = resolve(pins[pin])
+        clock = clock_port(new, cells, pins.get("CLK"))
+        qn_net = "%s_q_%s" % (args.prefix, re.sub(r"\W", "_", inst))
+        registers.append({"name": inst, "master": scan_master, "pins": connections, "clock": clock, "qn": qn_net})
+    return added, [added[inst] for inst in order], rewires, registers
+
+
+def patched_netlist(old, cells, added, rewires, registers, rewired_pins, args):
+    """The old netlist with the patch applied, for simulation."""
+    patched = Netlist.__new__(Netlist)
+    patched.ports = old.ports
+    patched.insts = {name: (master, dict(pins)) for name, (master, pins) in old.insts.items()}
+    for item in added.values():
+        patched.insts[item["name"]] = (item["master"], dict(item["pins"]))
+    for register in registers:
+        pins = dict(register["pins"])
+        pins["QN"] = register["qn"]
+        patched.insts[register["name"]] = (register["master"], pins)
+    for inst, pin, net in rewires:
+        patched.insts[inst][1][pin] = net
+    for old_register, new_register, moves in rewired_pins:
+        root = old.insts[old_register][1]["QN"]
+        qn_net = "%s_q_%s" % (args.prefix, re.sub(r"\W", "_", new_register))
+        for inst, pin, side, polarity in moves:
+            if side == "new":
+                patched.insts[inst][1][pin] = qn_net
+            elif polarity == 0:
+                patched.insts[inst][1][pin] = root
+            else:
+                keep = "%s_keep_%s" % (args.prefix, re.sub(r"\W", "_", root))
+                patched.insts[keep] = (args.inverter, {"A": root, "Y": keep + "_n"})
+                patched.insts[inst][1][pin] = keep + "_n"
+    patched.index(cells)
+    return patched
+
+
+class Focused(Simulator):
+    """A simulator on chosen patterns of another one."""
+
+    def __init__(self, netlist, cells, base, positions):
+        super().__init__(netlist, cells, base.seed)
+        self.base = base
+        self.positions = positions
+        self.mask = (1 << len(positions)) - 1
+
+    def source(self, key):
+        value = self.base.source(key)
+        return sum(((value >> position) & 1) << index for index, position in enumerate(self.positions))
+
+
+def counterexamples(old, new, cells, args, keys, old_points, new_points, patched, seeds):
+    """Simulator pairs on the patterns where the patched netlist differs."""
+    points = endpoints(patched, cells, args.inserted_port)
+    pairs = []
+    for seed in seeds:
+        patched_sim = Simulator(patched, cells, seed)
+        new_sim = Simulator(new, cells, seed)
+        positions = set()
+        for key in keys:
+            difference = patched_sim.value(points[key]) ^ new_sim.value(new_points[key])
+            while difference and len(positions) < 4096:
+                low = difference & -difference
+                positions.add(low.bit_length() - 1)
+                difference ^= low
+        if positions:
+            positions = sorted(positions)
+            pairs.append((Focused(old, cells, Simulator(old, cells, seed), positions),
+                          Focused(new, cells, Simulator(new, cells, seed), positions)))
+    return pairs
+
+
+def verify(patched, new, cells, args, keys, seeds):
+    """Endpoints among keys where the patched netlist and the new one differ
+    on other draws of the patterns."""
+    points = endpoints(patched, cells, args.inserted_port)
+    new_points = endpoints(new, cells, args.inserted_port)
+    failing = set()
+    for seed in seeds:
+        patched_sim = Simulator(patched, cells, seed)
+        new_sim = Simulator(new, cells, seed)
+        for key in keys:
+            if key not in points:
+                raise SystemExit("eco: endpoint %s is missing from the patched netlist" % key)
+            if patched_sim.value(points[key]) != new_sim.value(new_points[key]):
+                failing.add(key)
+    return failing
+
+
+def fan_in(netlist, cells, nets):
+    """Nets of logic cells in the fan-in cones of nets, up to registers."""
+    cone = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in cone:
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "<port>":
+            continue
+        master, pins = netlist.insts[driver[0]]
+        if not is_logic(cells[master]):
+            continue
+        cone.add(net)
+        stack.extend(pins[p] for p in cells[master]["in"] if p in pins)
+    return cone
+
+
 def find_inst(netlist, name):
     for candidate in (name, name.replace("\\", "")):
         if candidate in netlist.insts:
@@ -533,7 +755,7 @@ def single_input(cells, master):
     return {(0, 1): "buffer", (1, 0): "inverter"}.get((low, high))
 
 
-def rectify(old, new, cells, old_sim, new_sim, old_points, new_points, old_register, new_register):
+def rectify(old, new, cells, simulators, old_points, new_points, old_register, new_register):
     """Pins of the old register's output tree that the new register takes.
 
     The tree is the old register's output net and the nets behind its
@@ -594,10 +816,12 @@ def rectify(old, new, cells, old_sim, new_sim, old_points, new_points, old_regis
     checked = [key for key, net in old_points.items() if key in new_points and
                (net in cone_nets or any(key.startswith(inst + "/") for inst, _, _ in candidates))]
 
-    mask = old_sim.mask
-    new_value = new_sim.value(new.insts[new_register][1]["QN"])
-
     def evaluate(moved, invert):
+        return sum(evaluate_on(old_sim, new_sim, moved, invert) for old_sim, new_sim in simulators)
+
+    def evaluate_on(old_sim, new_sim, moved, invert):
+        mask = old_sim.mask
+        new_value = new_sim.value(new.insts[new_register][1]["QN"])
         source = new_value ^ (mask if invert else 0)
         pin_values = {}
         for inst, pin, net in candidates:
