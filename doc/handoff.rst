@@ -242,7 +242,7 @@ differ by a few picoseconds from timing on this file.
 Checks
 ------
 
-Two checks read what ``build/handoff`` holds and never start the layout.
+Three checks read what ``build/handoff`` holds and never start the layout.
 Each fails when a view is missing. Their bad targets plant a fault and pass
 only when the check fails on it and names it.
 
@@ -262,6 +262,11 @@ only when the check fails on it and names it.
        port
      - the hold check of ``rx_xi_data[0]`` moved to the falling clock edge in
        the fast view (``compare_views_bad.sed``)
+   * - ``make sdc-readback``
+     - each written SDC read back in the timer on the final netlist and
+       SPEF, worst setup and hold of every path group against sign-off's
+     - ``clk_adc_x`` at 833.3 ps and the false path from the reset ports
+       dropped (``sdc_readback_bad.sed``)
 
 Abstract in a top
 ~~~~~~~~~~~~~~~~~
@@ -396,6 +401,62 @@ The fast view with the hold check of ``rx_xi_data[0]`` on the falling edge
 fails that one figure by 444.45 ps, half a converter period, and passes
 the other 49.
 
+SDC read back
+~~~~~~~~~~~~~
+
+``make sdc-readback`` reads each written SDC in the timer on the final
+netlist, read from Verilog with the LEF as a top reads it, one mode and
+corner a session. It compares the worst setup and hold slack of every path
+group with sign-off's report for the same mode and corner. Each session is
+run twice, once with the hand-off SPEF, as a top times the block, and once
+with sign-off's own SPEF of that corner as a control. Nothing is added in
+the session, because the written files hold the same clocks, uncertainties,
+derates, drivers, loads and case analysis that sign-off read. The check
+shows this too. Every statement must match sign-off's record of its
+constraints, apart from the reference pins of the port delays, and the
+clock periods in the timer must match sign-off's. A group found on one side
+only, a warning while the SDC is read or a report line that cannot be read
+fails the check.
+
+Sign-off extracts again with its own via resistances. On this layout that
+moves setup by up to 8.0 ps at SS and hold by up to 1.3 ps. With sign-off's
+SPEF two effects remain. The timer build differs from sign-off's by up to
+1.5 ps on a path of about 660 ps. The written SDC also keeps the reference
+registers picked at SS, while sign-off picks the register nearest the mean
+clock arrival at each corner, so port paths move by the difference in
+arrival (at most 1.7 ps, on ``clk_core`` at FF). The control is therefore
+held to 4 ps. The hand-off SPEF is held to 12 ps for setup (8 ps of
+extraction on top of the control's 4 ps) and 4 ps for hold.
+
+Worst slack over the groups (ps) on release 1.0's layout with the
+parasitics of run r10's build, and the largest difference of any group:
+
+===== ====== ===== ======== ======== ======= ============= =============
+mode  corner check sign-off hand-off control diff hand-off  diff control
+===== ====== ===== ======== ======== ======= ============= =============
+func  SS     setup     11.6      6.8    11.3           9.5           1.5
+func  SS     hold      16.8     16.3    16.8           1.1           0.2
+func  TT     setup    241.1    237.5   240.9           5.0           0.5
+func  TT     hold      11.8     11.4    11.6           0.7           0.3
+func  FF     setup    326.5    324.1   324.9           4.4           1.6
+func  FF     hold       7.6      8.5     7.8           0.9           0.4
+shift SS     setup    263.7    255.9   263.7           7.8           0.5
+shift SS     hold      16.8     16.3    16.8           1.1           0.2
+shift TT     setup    348.8    343.8   348.8           5.0           1.4
+shift TT     hold      11.8     11.4    11.6           0.7           0.3
+shift FF     setup    393.8    389.4   393.8           4.4           1.8
+shift FF     hold       7.6      8.5     7.8           0.9           0.4
+===== ====== ===== ======== ======== ======= ============= =============
+
+All 72 figures pass. With ``clk_adc_x`` at 833.3 ps and the false path
+from the reset ports to the register data pins removed, the ``clk_adc_x``
+setup row fails by 61.5 ps (56.0 ps on the control). An asynchronous group
+then appears on the timer side only, and the clock and statement
+comparisons fail. A 30 ps setup uncertainty on ``clk_core`` alone changes
+no group's worst path, because the worst ``clk_core`` path starts on
+``clk_cfg``, which has its own 45 ps. Only the statement comparison
+catches that fault, and the tolerances rest on this layout's figures.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -403,7 +464,6 @@ Not checked
   which the comparison leaves out.
 * The clock tree delays of the views against the block.
 * The abstract against the GDS, and routes to more than one pin per edge.
-* The written SDC files read back on the hand-off netlist and SPEF of the
-  current layout, and shift-mode timing through the views.
+* Shift-mode timing through the views.
 * The views against flat timing of a top, since no top exists yet, and
   power, which the views do not model.

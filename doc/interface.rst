@@ -139,7 +139,10 @@ Configuration domain (always accessible, reset by ``rst_cfg_n``):
    * - 0x004
      - ``CONTROL``
      - RW
-     - ``[0]`` LMS_EN, ``[1]`` LMS_FREEZE, ``[2]`` BYPASS
+     - ``[0]`` LMS_EN, ``[1]`` LMS_FREEZE, ``[2]`` BYPASS, ``[7:4]``
+       TERR_INVERT (from release 1.1): one bit per data lane, ``[4]`` xi,
+       ``[5]`` xq, ``[6]`` yi, ``[7]`` yq, negates that lane's timing error
+       in its LMS update; ``[3]`` reads 0
      - 0
    * - 0x008
      - ``DELAY``
@@ -257,6 +260,16 @@ Core domain (SLVERR while the core is in reset, reset by ``rst_core_n``):
      - ``[15:0]`` tap ``k`` of data lane ``l`` (0 to 3), read
        sign-extended to 32 bits; ``k`` from ``TMF_TAPS`` up answers SLVERR
      - 0
+
+``TERR_INVERT`` (from release 1.1) acts on the first LMS update in the core
+cycle that ends with the ``clk_cfg`` edge at which the master first sees
+``BVALID`` of the ``CONTROL`` write, so the first update with the new sign is
+0 core cycles after the write's response (2 core cycles after the write is
+taken). ``LMS_EN``, ``LMS_FREEZE`` and ``BYPASS`` of the same write act one
+core cycle earlier, so a write that enables the LMS and sets a lane's bit
+together gives that lane one update with the old sign. To avoid it, set
+``TERR_INVERT`` before enabling the LMS, or with ``LMS_FREEZE`` set. A zero
+error gives no update whatever the bit.
 
 Where requests meet
 -------------------

@@ -491,6 +491,19 @@ tap only.
 ``terr`` positive means that the corrected samples of the lane are still
 late, so ``j`` is too small.
 
+From release 1.1, ``CONTROL.TERR_INVERT`` has one bit for each data lane. A
+timing recovery whose detector uses the other sign convention, or a lane
+whose mapping is crossed downstream, returns the error negated, and the LMS
+would then drive that lane's taps away from the fit. With the lane's bit
+set, ``s(c)`` is taken of ``-T(c)``: ``+1`` for ``T(c) < 0``, ``-1`` for
+``T(c) > 0`` and still ``0`` for zero, so ``T(c) = -128`` gives ``+1``. The
+bit is sampled with the sign of ``T``, in cycle ``c - 1``, one cycle before
+the other LMS settings. The sign is registered beside the transport register
+so that the choice adds no gate to the tap update, which is the tightest
+path of the lane (the error enters on the east edge and the regressor comes
+from the west). Nothing else changes: the status, the latency, the estimate,
+the other lanes and the tap write rules are those of release 1.0.
+
 Bypass freezes the LMS because the error no longer depends on the taps.
 The regressor keeps running.
 
