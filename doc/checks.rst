@@ -69,6 +69,46 @@ and no separate script is needed.
 ``make checks-bad`` runs every check on its planted fault. Each bad target
 passes only when its check fails and names the fault.
 
+From release 1.1 the same checks run on the ECO's layout too
+(``make eco-checks``, results in ``build/terr_invert/checks``), with the
+patched RTL for the four-state simulation. The placement gate reads release
+1.0's placed database there, because the ECO starts from the routed one.
+Each check was seen failing on its planted fault on release 1.0's layout.
+
+Checks of the ECO and the release
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - target
+     - what it checks
+     - shown to fail on
+   * - ``eco-model``
+     - the reference model with ``TERR_INVERT`` (patched copy)
+     - planted model mutants (run once, not kept)
+   * - ``eco-bench``
+     - the ECO's bench, coverage and mutants through sign-off
+     - ``eco-bench-bad``: the polarity run with the bits left clear
+   * - ``eco-equiv``, ``eco-equiv-patched``
+     - the fresh synthesis and the patched synthesis netlist against the
+       patched RTL, by the equivalence tool
+     - ``eco-equiv-bad``: ``tests/cases/eco_equiv_bad.sed`` puts xi's sign
+       register on a constant
+   * - patch verification in ``scripts/eco_cones.py``
+     - the patched netlist against the fresh synthesis on two fresh draws
+       of 65,536 patterns, at every changed endpoint
+     - the same early patch (32 endpoints differed on the first draw)
+   * - ``lms-slack``
+     - a report, not a check: worst setup at SS and hold at FF into each
+       lane's taps, on both layouts with the parasitics of their last
+       sign-off
+     - stops on a lane without tap registers or paths
+   * - ``drc-windows``
+     - which of the die's 162 DRC windows the seeded ``drc`` runs checked
+     - a window not checked by any run fails it
+
 Scan shift
 ----------
 

@@ -1,8 +1,8 @@
 bagan-jc design review
 ======================
 
-The plan was reviewed twice before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. Every
+The plan was reviewed twice before design work, from the requirements and
+the plan alone, each review working concrete cases through it. Every
 finding below changed the plan or confirmed it, and each has a test or a run
 that covers it. Runs named ``bench:NAME`` are runs of the top-level
 testbench (``tb/README.rst``); ``rNN`` are the run records in ``runs/``.

@@ -123,7 +123,7 @@ ECO_CHECK_DIR := $(ECO_DIR)/checks
 eco-checks: $(eco_final_dir)/$(DESIGN_NAME).gds $(ECO_SRC)/rtl/files.f
 	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) \
 	  CHECK_NETLIST=$(eco_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(eco_final_dir)/$(DESIGN_NAME).odb \
-	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f)"
+	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f | tr '\n' ' ')"
 
 # Worst slack of the LMS update paths (into each lane's taps), setup at SS
 # and hold at FF, on a layout with the parasitics of its last sign-off run.
@@ -166,10 +166,19 @@ endif
 
 # Equivalence with the patched RTL: of the fresh synthesis (eco-equiv, in
 # CI) and of the patched one that sign-off reads (eco-equiv-patched).
-.PHONY: eco-equiv eco-equiv-patched
+.PHONY: eco-equiv eco-equiv-bad eco-equiv-patched
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_FILES=$(ECO_SRC)/rtl/files.f \
 	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(ECO_DIR)/ci_equiv
+
+# The fresh synthesis with xi's sign register on a constant must fail.
+eco-equiv-bad: $(ECO_SYNTH_NETLIST)
+	mkdir -p $(ECO_DIR)/equiv_bad
+	sed -f tests/cases/eco_equiv_bad.sed $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/equiv_bad/$(DESIGN_NAME).v
+	! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_DIR)/equiv_bad/$(DESIGN_NAME).v
+	$(call expect_failure,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/equiv_bad/$(DESIGN_NAME).v \
+	  EQUIV_FILES=$(ECO_SRC)/rtl/files.f EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(ECO_DIR)/equiv_bad/run,\
+	  $(ECO_DIR)/equiv_bad/report.txt,sign_transport)
 
 eco-equiv-patched: $(ECO_SIGNOFF_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SIGNOFF_NETLIST) EQUIV_FILES=$(ECO_SRC)/rtl/files.f \

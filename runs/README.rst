@@ -120,3 +120,14 @@ short record beside this table.
      - 0
      - 46,881
      - 6,911
+   * - :doc:`r11_eco_terr_invert`
+     - 14e5040 and the fixes after it
+     - ECO 1 (TERR_INVERT) on release 1.0's routed database, whole
+       sign-off of its configuration PASS, recorded
+     - +11.3 (sign-off)
+     - 0
+     - +16.8 SS, +7.8 FF (sign-off)
+     - 0
+     - 0
+     - 47,012
+     - 6,924

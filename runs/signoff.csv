@@ -15,3 +15,22 @@ bagan_jc,setup_slack_ns,0.011564
 bagan_jc,synth_cells,41084
 bagan_jc,timed_endpoints,36023
 bagan_jc,wire_length_um,233560
+bagan_jc-terr_invert,bench_ck_latency_cycles,25
+bagan_jc-terr_invert,bench_jitter_removed_db,9.15
+bagan_jc-terr_invert,bench_polarity_jitter_removed_db,9.68
+bagan_jc-terr_invert,bench_samples_per_cycle,16
+bagan_jc-terr_invert,bench_terr_invert_freeze_latency_cycles,-1
+bagan_jc-terr_invert,bench_terr_invert_latency_cycles,0
+bagan_jc-terr_invert,cell_area_um2,6923.94
+bagan_jc-terr_invert,core_area_um2,14637.4
+bagan_jc-terr_invert,die_area_um2,15764.6
+bagan_jc-terr_invert,excepted_endpoints,300
+bagan_jc-terr_invert,exceptions,11
+bagan_jc-terr_invert,hold_slack_ns,0.007781
+bagan_jc-terr_invert,max_delays_ns,0.5
+bagan_jc-terr_invert,period_ns,0.8889
+bagan_jc-terr_invert,power_mw,60.1594
+bagan_jc-terr_invert,setup_slack_ns,0.011326
+bagan_jc-terr_invert,synth_cells,41210
+bagan_jc-terr_invert,timed_endpoints,36064
+bagan_jc-terr_invert,wire_length_um,236795

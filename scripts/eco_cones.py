@@ -315,7 +315,8 @@ def main():
             structural += 1
 
     # old nets by function; a net driven by a logic cell is preferred to a
-    # buffered copy, then the net with fewer loads
+    # buffered copy, then the net with fewer loads. An input port's own net
+    # comes last, since logic must sit behind the port's buffer.
     buffers = re.compile(r"^(BUF|HB)")
     by_value = {}
     for net in list(old.driver):
@@ -323,8 +324,9 @@ def main():
             continue
         inst, pin = old.driver[net]
         value = old_sim.value(net)
-        buffered = inst != "<port>" and bool(buffers.match(old.insts[inst][0]))
-        rank = (buffered, len(old.loads.get(net, [])))
+        port = inst == "<port>"
+        buffered = not port and bool(buffers.match(old.insts[inst][0]))
+        rank = (port, buffered, len(old.loads.get(net, [])))
         best = by_value.get(value)
         if best is None or rank < best[0]:
             by_value[value] = (rank, net)
