@@ -13,11 +13,15 @@ READBACK_THREADS  ?= 4
 
 # tolerances (ps)
 # The hand-off SPEF is the flow's extraction, and sign-off extracts again
-# with its own via resistances, which moves slow-corner setup by up to 8 ps.
-# The control session reads sign-off's own SPEF instead, which leaves only
-# the timer build and the reference registers of the port delays.
-READBACK_SETUP_TOLERANCE   ?= 12
+# with its own via resistances. The difference grows with the path: 1.2 %
+# of release 1.0's worst 660 ps path, 2.6 % of the ECO's 1.67 ns read-back
+# path, so the hand-off side is allowed 3 % of the path's arrival on top of
+# the control's 4 ps. The control session reads sign-off's own SPEF, which
+# leaves only the timer build and the reference registers of the port
+# delays.
+READBACK_SETUP_TOLERANCE   ?= 4
 READBACK_HOLD_TOLERANCE    ?= 4
+READBACK_EXTRACTION_PERCENT ?= 3
 READBACK_CONTROL_TOLERANCE ?= 4
 
 readback_inputs = $(addprefix $(READBACK_FINAL)/,$(DESIGN_NAME).v $(DESIGN_NAME).def final.spef) \
@@ -51,6 +55,7 @@ sdc-readback:
 	  --signoff $(READBACK_SIGNOFF) --design $(DESIGN_NAME) $(addprefix --mode ,$(READBACK_MODES)) \
 	  $(addprefix --corner ,$(READBACK_CORNERS)) --setup-tolerance $(READBACK_SETUP_TOLERANCE) \
 	  --hold-tolerance $(READBACK_HOLD_TOLERANCE) --control-tolerance $(READBACK_CONTROL_TOLERANCE) \
+	  --extraction-percent $(READBACK_EXTRACTION_PERCENT) \
 	  --warning '$(PNR_WARNING)' | tee $(READBACK_DIR)/report.txt; exit $${PIPESTATUS[0]}
 
 # The functional SDC with clk_adc_x at 1.2 GHz and without the false path

@@ -153,6 +153,7 @@ def session(table_path, log_path, warning):
         raise InputError(f"{log_path}: {len(warnings)} warnings reading the SDC, first '{warnings[0]}'")
 
     figures = {"setup": {}, "hold": {}}
+    lengths = {"setup": {}, "hold": {}}
     clocks = {}
     arrivals = {}
     for line in read_text(table_path).splitlines():
@@ -160,8 +161,9 @@ def session(table_path, log_path, warning):
             continue
         fields = line.split("\t")
         try:
-            if fields[0] in figures and len(fields) == 5:
+            if fields[0] in figures and len(fields) == 6:
                 figures[fields[0]][fields[1]] = float(fields[2])
+                lengths[fields[0]][fields[1]] = float(fields[5])
             elif fields[0] == "clock" and len(fields) == 3:
                 clocks[fields[1]] = float(fields[2])
             elif fields[0] == "arrival" and len(fields) == 4:
@@ -172,6 +174,7 @@ def session(table_path, log_path, warning):
             raise InputError(f"{table_path}: unparsed line '{line[:80]}'")
     if not clocks or not figures["setup"]:
         raise InputError(f"{table_path}: no clocks or no setup paths")
+    figures["arrival"] = lengths
     return figures, clocks, arrivals
 
 
@@ -201,7 +204,9 @@ def compare_groups(mode, corner, signoff, sides, arguments, problems):
                 signed_off = round(signed_off, 1)
                 handoff_difference = f"{handoff - signed_off:+.1f}"
                 control_difference = f"{control - signed_off:+.1f}"
-                if abs(handoff - signed_off) > tolerance or abs(control - signed_off) > arguments.control_tolerance:
+                # the extraction's share grows with the path
+                allowed = tolerance + arguments.extraction_percent / 100.0 * sides["handoff"][0]["arrival"][check][group]
+                if abs(handoff - signed_off) > allowed or abs(control - signed_off) > arguments.control_tolerance:
                     result = "FAIL"
                     problems.append(f"{mode} {corner} {check} {group}: outside the tolerance")
                 else:
@@ -259,6 +264,8 @@ def main():
     parser.add_argument("--setup-tolerance", type=float, required=True, help="ps, hand-off parasitics")
     parser.add_argument("--hold-tolerance", type=float, required=True, help="ps, hand-off parasitics")
     parser.add_argument("--control-tolerance", type=float, required=True, help="ps, sign-off's parasitics")
+    parser.add_argument("--extraction-percent", type=float, required=True,
+                        help="share of the path's arrival added to the hand-off tolerance")
     parser.add_argument("--warning", required=True, help="pattern of the timer's warning lines")
     arguments = parser.parse_args()
 
@@ -267,7 +274,8 @@ def main():
     print(f"hand-off SDC of {arguments.handoff} read back on {arguments.final}, against {arguments.signoff} "
           f"(slack in ps)")
     print(f"tolerance with the hand-off SPEF: setup {arguments.setup_tolerance:g}, "
-          f"hold {arguments.hold_tolerance:g}; with sign-off's SPEF (control): {arguments.control_tolerance:g}")
+          f"hold {arguments.hold_tolerance:g}, each plus {arguments.extraction_percent:g} % of the path's arrival; "
+          f"with sign-off's SPEF (control): {arguments.control_tolerance:g}")
     print()
     print(f"{'mode':<6}{'corner':<7}{'check':<6}{'group':<14}{'sign-off':>9}{'hand-off':>10}{'diff':>7}"
           f"{'control':>10}{'diff':>7}  result")

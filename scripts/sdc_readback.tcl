@@ -26,7 +26,8 @@ foreach clock [all_clocks] {
 foreach {check delay} {setup max hold min} {
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
     puts $table [join [list $check [$path path_group_name] [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] "\t"]
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path arrival]] "\t"]
   }
 }
 
