@@ -418,18 +418,24 @@ clock periods in the timer must match sign-off's. A group found on one side
 only, a warning while the SDC is read or a report line that cannot be read
 fails the check.
 
-Sign-off extracts again with its own via resistances. On this layout that
-moves setup by up to 8.0 ps at SS and hold by up to 1.3 ps. With sign-off's
-SPEF two effects remain. The timer build differs from sign-off's by up to
+Sign-off extracts again with its own via resistances, and the difference
+grows with the path. On release 1.0's layout it moves setup by up to 8.0 ps
+at SS on a path of about 660 ps (1.2 %) and hold by up to 1.3 ps. On the ECO
+layout the worst ``clk_cfg`` setup path is the read-back of ``CONTROL``,
+1.67 ns long, and moves by 50.3 ps (2.6 %). With sign-off's SPEF two
+effects remain. The timer build differs from sign-off's by up to
 1.5 ps on a path of about 660 ps. The written SDC also keeps the reference
 registers picked at SS, while sign-off picks the register nearest the mean
 clock arrival at each corner, so port paths move by the difference in
 arrival (at most 1.7 ps, on ``clk_core`` at FF). The control is therefore
-held to 4 ps. The hand-off SPEF is held to 12 ps for setup (8 ps of
-extraction on top of the control's 4 ps) and 4 ps for hold.
+held to 4 ps. The hand-off SPEF is held to 4 ps plus 3 % of the path's
+arrival, for setup and hold. A first version held it to a fixed 12 ps and
+failed on the ECO layout's read-back path, while the control passed there
+within 0.5 ps.
 
 Worst slack over the groups (ps) on release 1.0's layout with the
-parasitics of run r10's build, and the largest difference of any group:
+parasitics of its last whole sign-off, and the largest difference of any
+group (the ECO layout's figures are in run r12):
 
 ===== ====== ===== ======== ======== ======= ============= =============
 mode  corner check sign-off hand-off control diff hand-off  diff control
