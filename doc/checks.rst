@@ -95,7 +95,8 @@ Checks of the ECO and the release
      - the fresh synthesis and the patched synthesis netlist against the
        patched RTL, by the equivalence tool
      - ``eco-equiv-bad``: ``tests/cases/eco_equiv_bad.sed`` puts xi's sign
-       register on a constant
+       register on a constant; the tool finds the difference and names that
+       register's data as the suspect (about 15 minutes, so not in CI)
    * - patch verification in ``scripts/eco_cones.py``
      - the patched netlist against the fresh synthesis on two fresh draws
        of 65,536 patterns, at every changed endpoint
