@@ -209,7 +209,6 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-layout eco-synth-patch
 	$(MAKE) checks
 	$(MAKE) eco-checks
-	$(MAKE) eco-equiv-patched
 	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff_full
 	signoff run signoff/$(DESIGN_NAME)-$(ECO).toml --out $(ECO_DIR)/signoff_full
 

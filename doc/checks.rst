@@ -91,9 +91,10 @@ Checks of the ECO and the release
    * - ``eco-bench``
      - the ECO's bench, coverage and mutants through sign-off
      - ``eco-bench-bad``: the polarity run with the bits left clear
-   * - ``eco-equiv``, ``eco-equiv-patched``
-     - the fresh synthesis and the patched synthesis netlist against the
-       patched RTL, by the equivalence tool
+   * - ``eco-equiv``
+     - the fresh synthesis against the patched RTL, by the equivalence tool
+       (``eco-equiv-patched`` runs the same on the patched synthesis
+       netlist, but found no verdict in 15 minutes)
      - ``eco-equiv-bad``: ``tests/cases/eco_equiv_bad.sed`` puts xi's sign
        register on a constant; the tool finds the difference and names that
        register's data as the suspect (about 15 minutes, so not in CI)

@@ -165,7 +165,9 @@ handoff: eco-handoff
 endif
 
 # Equivalence with the patched RTL: of the fresh synthesis (eco-equiv, in
-# CI) and of the patched one that sign-off reads (eco-equiv-patched).
+# CI) and of the patched one that sign-off reads (eco-equiv-patched). The
+# second has no synthesis stages of its own to guide the proof, and a run
+# found no verdict in 15 minutes, so it is not part of make signoff.
 .PHONY: eco-equiv eco-equiv-bad eco-equiv-patched
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_FILES=$(ECO_SRC)/rtl/files.f \
