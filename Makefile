@@ -216,7 +216,7 @@ signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-lay
 # each with a seed and a folder of its own, and the script lists which
 # windows each run checked and which none did.
 DRC_CONFIG ?= $(DESIGN_NAME)
-DRC_SEEDS  ?= 1 2 3 4 5 6 7 8
+DRC_SEEDS  ?= $(shell seq 1 22)
 DRC_THREADS ?= 3
 drc_seed_dir = $(BUILD)/drc_seeds/$(DRC_CONFIG)
 

@@ -131,3 +131,14 @@ short record beside this table.
      - 0
      - 47,012
      - 6,924
+   * - :doc:`r12_release_1_1`
+     - 9706357
+     - release 1.1: clean checkout to both GDS, own checks on both layouts,
+       both whole sign-offs PASS, ``--release`` PASS for both
+     - +11.6, +11.3 (sign-off)
+     - 0
+     - +7.6, +7.8 FF (sign-off)
+     - 0
+     - 0
+     - 46,881, 47,012
+     - 6,911, 6,924

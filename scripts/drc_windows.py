@@ -70,7 +70,7 @@ def main():
 
     print()
     for row in reversed(range(ROWS)):
-        print("  " + "".join("%2d" % len(covered.get((column, row), [])) for column in range(COLUMNS)))
+        print("  " + "".join("%3d" % len(covered.get((column, row), [])) for column in range(COLUMNS)))
     total = COLUMNS * ROWS
     print()
     print("windows checked %d of %d" % (len(covered), total))
