@@ -179,8 +179,11 @@ What failed on the way
   ``u_tmf_xq.product[3][26]``), which synthesis had built differently from
   release 1.0 although their RTL did not change. With ``patience = 8`` 18
   stayed undecided after 23 minutes. The ECO's ``files.synth`` is therefore
-  release 1.0's synthesis netlist with the same patch, which
-  ``make eco-equiv-patched`` proves against the patched RTL.
+  release 1.0's synthesis netlist with the same patch.
+  ``make eco-equiv-patched`` tried to prove that netlist against the patched
+  RTL, with release 1.0's synthesis stages as hints, and gave no verdict in
+  15 minutes, so it was not proved here. Run r13 proves it against the
+  fresh synthesis instead.
 * ``[frozen] start`` on the final ``.odb`` stopped sign-off's reader
   (schema 0.139 against 0.129), so it reads the DEF.
 * The ECO's four-state check got its RTL list with line breaks and did not
