@@ -191,3 +191,81 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# Mutants of the ECO's added RTL lines. The ECO's RTL is the patched copy in
+# build/terr_invert/src, so each patch changes that copy, and the polarity test
+# must fail on it.
+[[fault]]
+name = "regs_field_low"
+patch = "tests/faults/terr_invert/regs_field_low.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_reset_set"
+patch = "tests/faults/terr_invert/regs_reset_set.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_no_reset"
+patch = "tests/faults/terr_invert/regs_no_reset.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_readback_missing"
+patch = "tests/faults/terr_invert/regs_readback_missing.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_readback_no_gap"
+patch = "tests/faults/terr_invert/regs_readback_no_gap.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_bit3_stored"
+patch = "tests/faults/terr_invert/regs_bit3_stored.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_yq_stuck"
+patch = "tests/faults/terr_invert/regs_yq_stuck.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "regs_lanes_reversed"
+patch = "tests/faults/terr_invert/regs_lanes_reversed.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "top_xq_takes_xi"
+patch = "tests/faults/terr_invert/top_xq_takes_xi.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "top_yi_yq_swapped"
+patch = "tests/faults/terr_invert/top_yi_yq_swapped.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "top_yq_tied_low"
+patch = "tests/faults/terr_invert/top_yq_tied_low.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "tmf_no_xor"
+patch = "tests/faults/terr_invert/tmf_no_xor.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "tmf_raise_inverted"
+patch = "tests/faults/terr_invert/tmf_raise_inverted.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "tmf_sign_bit6"
+patch = "tests/faults/terr_invert/tmf_sign_bit6.patch"
+fails = "bench:run/test=terr_invert"
+
+[[fault]]
+name = "tmf_sign_early"
+patch = "tests/faults/terr_invert/tmf_sign_early.patch"
+fails = "bench:run/test=terr_invert"
