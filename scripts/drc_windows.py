@@ -47,10 +47,70 @@ def window_of(path, width, height):
     return fits[0]
 
 
+def window_content(path, width, height):
+    # Row cells, row area and placement blockage of each window, from the
+    # first run's copy of the final DEF, to tell an empty window from one
+    # that the draw missed.
+    step_x = width / COLUMNS
+    step_y = height / ROWS
+    units = 1000.0
+    rows = {}
+    components = []
+    blocked = db.Region()
+    section = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "ROW":
+                y = int(words[4])
+                rows.setdefault(y, []).append((int(words[3]), int(words[3]) + int(words[7]) * int(words[11])))
+            elif words[0] in ("COMPONENTS", "BLOCKAGES") and section is None:
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-" and "(" in words:
+                at = words.index("(")
+                components.append((int(words[at + 1]), int(words[at + 2])))
+            elif section == "BLOCKAGES" and "PLACEMENT" in words and "RECT" in words:
+                at = words.index("RECT")
+                corners = [int(words[at + n]) for n in (2, 3, 6, 7)]
+                blocked.insert(db.Box(*corners))
+    blocked.merge()
+    heights = sorted(set(b - a for a, b in zip(sorted(rows), sorted(rows)[1:]) if b > a))
+    row_height = heights[0] if heights else 0
+    row_area = db.Region()
+    for y, spans in rows.items():
+        for x0, x1 in spans:
+            row_area.insert(db.Box(x0, y, x1, y + row_height))
+    row_area.merge()
+
+    content = {}
+    for column in range(COLUMNS):
+        for row in range(ROWS):
+            box = db.Box(round(column * step_x * units), round(row * step_y * units),
+                         round((column + 1) * step_x * units), round((row + 1) * step_y * units))
+            window = db.Region(box)
+            content[(column, row)] = [0, (row_area & window).area() / box.area(), (blocked & window).area() / box.area()]
+
+    # a row cell has its origin on a row; the macros sit where rows were cut
+    for x, y in components:
+        for x0, x1 in rows.get(y, ()):
+            if x0 <= x < x1:
+                window = (min(COLUMNS - 1, int(x / units / step_x)), min(ROWS - 1, int(y / units / step_y)))
+                content[window][0] += 1
+                break
+    return content
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--by-window", action="store_true", help="list the runs that checked each window")
     parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc folder")
     args = parser.parse_args()
 
@@ -75,8 +135,44 @@ def main():
     print()
     print("windows checked %d of %d" % (len(covered), total))
     missing = [(c, r) for r in range(ROWS) for c in range(COLUMNS) if (c, r) not in covered]
+
+    if args.by_window:
+        print()
+        for window in sorted(covered, key=lambda w: (len(covered[w]), w)):
+            print("%2d,%d %3d  %s" % (window + (len(covered[window]),)
+                                     + (" ".join(os.path.basename(os.path.normpath(run)) for run in covered[window]),)))
+
+    # Greedy cover, then without the runs that the others make redundant.
+    # The default draw is left out, so the list can be given to DRC_SEEDS.
+    seeded = [run for run in args.runs if re.search(r"seed\d+$", os.path.normpath(run))]
+    left = {window for window, runs in covered.items() if any(run in seeded for run in runs)}
+    cover = []
+    while left:
+        best = max(seeded, key=lambda run: len([w for w in left if run in covered[w]]))
+        gained = {w for w in left if best in covered[w]}
+        if not gained:
+            break
+        cover.append(best)
+        left -= gained
+    for run in list(cover):
+        rest = [other for other in cover if other != run]
+        if all(any(other in covered[w] for other in rest) for w in covered if run in covered[w]):
+            cover = rest
+    if seeded:
+        print()
+        print("seeds covering the same windows: " + " ".join(
+            sorted((re.search(r"seed(\d+)$", os.path.normpath(run)).group(1) for run in cover), key=int)))
+
     if missing:
+        print()
         print("not checked: " + " ".join("%d,%d" % window for window in missing))
+        layout = os.path.join(args.runs[0], "layout", "final.def")
+        if os.path.exists(layout):
+            content = window_content(layout, args.width, args.height)
+            print("window  row cells  rows  blocked   (%s)" % layout)
+            for window in missing:
+                cells, rows, blocked = content[window]
+                print("%2d,%d  %9d  %3.0f %%  %5.0f %%" % (window + (cells, 100 * rows, 100 * blocked)))
         sys.exit(1)
 
 
