@@ -72,3 +72,25 @@ figures of r09.
 The one change is the mutant caught by the bench's new step (the reset
 value of ``FILL``). The CI of the same commit, from a clean clone with an
 empty home folder, printed ``ci: 15 passed, 0 failed`` in 6 min 53 s.
+
+Surviving mutants
+-----------------
+
+None of the three survivors above can change a port within the bench's
+runs. The ECO's whole sign-off (r11) leaves the same three in release 1.1.
+
+* ``u_delay_yi.ren_q`` stuck at 1 changes only the memory's read data while
+  the core is in reset and in the cycle after it. The memory is not written
+  then, and every word read stays invalid until the valid line has
+  refilled, at least four cycles after an align that itself takes 17 or
+  more. The Farrow stage zeroes invalid words and counts their neighbours
+  as zero, so no port differs.
+* The regressor's drawn mutant leaves one history entry (index 53)
+  unreset. It shifts out 17 cycles after the release, while the LMS cannot
+  update earlier than about 48 cycles after a core reset, because it needs
+  the tone and a fresh align. The bench's LMS step after a core reset
+  catches a history left wholly unreset, but not this one entry.
+* The ``ck`` writer's fill judgement stuck on differs only in the cycle
+  after its read pointer jumps. The overflow that follows ends within about
+  ten core cycles, while the reader counts overflow only when ALIGNED, at
+  least 17 cycles after an align.

@@ -41,6 +41,56 @@ figures equal those of r09 (release 1.0: setup +11.6 ps, hold +7.6 ps at FF,
 +7.8 ps, 47,012 cells, 202 added, 71 removed, 798 nets rerouted, 60.16 mW,
 2.31 %).
 
+Release 1.1 against release 1.0
+-------------------------------
+
+ECO 1 adds ``CONTROL[7:4]`` (``TERR_INVERT``), one bit per data lane that
+negates the lane's timing error in its LMS update (``doc/interface.rst``).
+It was made by the statement of work's ECO procedure on release 1.0's
+routed database. The RTL, model and bench changes are patches in
+``eco/terr_invert``, which make applies to a copy in
+``build/terr_invert/src``, and ``rtl/`` is as released. The ECO stage
+(``flow/eco_functional.tcl`` with the patch of ``scripts/eco_cones.py``)
+adds 8 registers and 188 cells copied from a fresh synthesis, rewires 13
+pins of the four lanes' sign trees and removes 71 cells that drive nothing
+after the patch. It places only the new cells and routes incrementally. Its
+sign-off configuration, ``signoff/bagan_jc-terr_invert.toml``, has the same
+limits, modes, macros and bump sites as release 1.0's, a ``[frozen]`` table
+on release 1.0's DEF, and goals on the size of the change.
+
+Figures from the ECO's whole sign-off (run r11, recorded) and this run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (r09)
+     - release 1.1 (r11)
+   * - setup ``func`` at SS; hold at SS and FF
+     - +11.6 ps; +16.8, +7.6 ps
+     - +11.3 ps; +16.8, +7.8 ps
+   * - LMS update paths (into the taps), worst lane: setup at SS, hold at
+       FF (``make lms-slack``, flow timer on sign-off's SPEF)
+     - +52.5 ps, +40.4 ps
+     - +49.7 ps, +40.6 ps
+   * - ports, pins, pin order, outline, placement, clock tree
+     - 
+     - unchanged apart from the listed cells (sign-off ``frozen``)
+   * - cells added, removed, moved, resized; nets rerouted
+     - 
+     - 202, 71, 0, 0; 798 (goals 240, 71, 0, 0; 1,000)
+   * - placed cells; power at TT; static drop (estimates)
+     - 46,881; 60.13 mW; 2.31 %
+     - 47,012; 60.16 mW; 2.31 %
+   * - coverage; mutants
+     - 100 %, 100 %; 29 of 30, 18 of 20
+     - 100 %, 100 % (665 lines, 223 branches); 29 of 30, 18 of 20
+   * - polarity run (xi and yq returned inverted, their bits set): error
+       power removed
+     - 
+     - 9.68 dB, equal to the normal run bit for bit (tolerance 0.9 dB)
+
 Hand-off, read-back and checks of the ECO layout
 -------------------------------------------------
 
