@@ -10,6 +10,10 @@ set options [dict create \
     parameters {} \
     vts {LVT RVT SLVT} \
     effort medium \
+    clock_gate {} \
+    clock_gate_bits 0 \
+    hints {} \
+    keep_registers 1 \
     after {}]
 foreach {name value} $argv {
     if {![dict exists $options $name]} {
@@ -48,14 +52,22 @@ flow_source $platform/setRC.tcl
 # cells
 # DFFHQx4 and the falling-edge flops have no scan twin, so every register
 # maps to DFFHQN and can be swapped for SDFH after the floorplan. The x1p and
-# xp cells are barred by the platform. No clock gates are wanted.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+# xp cells are barred by the platform. Clock gates are used only where a
+# gate cell is named.
+set clock_gate [dict get $options clock_gate]
+if {$clock_gate eq ""} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+} else {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}
+}
 
 # registers
 # Registers keep the names and the polarity of the RTL, so that the
 # register-by-register checks of the netlist can pair them.
 set_register_policy keep
-set_keep_registers
+if {[dict get $options keep_registers]} {
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # design
@@ -76,7 +88,17 @@ read_rtl {*}$rtl_options {*}$sources
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# clock gating
+# Each gate's test pin is tied low here and joined to scan_en in layout,
+# when the scan flops are swapped in.
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate -min_bits [dict get $options clock_gate_bits]
+}
+
 synthesize -effort [dict get $options effort] -stages $reports/stages
+if {[dict get $options hints] ne ""} {
+    write_hints [dict get $options hints]
+}
 
 # results
 report_results > $reports/results.txt
