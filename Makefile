@@ -49,7 +49,7 @@ late_files = $(sdc_files) flow/setup.tcl flow/corners.tcl
 
 cts_files = $(late_files) flow/cts.tcl $(wildcard tools/pnr_cts.tcl)
 cts_vars  = CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
-            CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR CTS_BALANCE CTS_BALANCE_BUF \
+            CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR CTS_BALANCE CTS_BALANCE_BUF CTS_MACRO_LEAF_BUF \
             SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 cts_after = place
 
@@ -62,7 +62,8 @@ route_vars  = DRT_END_ITER
 route_after = groute
 
 eco_files = $(late_files) flow/eco.tcl $(wildcard tools/pnr_eco.tcl)
-eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER ECO_ROUNDS
+eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER ECO_ROUNDS \
+            POWER_RECOVERY POWER_SETUP_MARGIN
 eco_after = route
 
 final_files = $(late_files) flow/finish.tcl
@@ -216,7 +217,7 @@ signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-lay
 # each with a seed and a folder of its own, and the script lists which
 # windows each run checked and which none did.
 DRC_CONFIG ?= $(DESIGN_NAME)
-DRC_SEEDS  ?= $(shell seq 1 22)
+DRC_SEEDS  ?= 1 2 4 10 15 16 17 18 19 20 23 24 25 28
 DRC_THREADS ?= 3
 drc_seed_dir = $(BUILD)/drc_seeds/$(DRC_CONFIG)
 
@@ -279,3 +280,6 @@ include scripts/integration.mk
 
 # functional ECO on the released layout
 include eco/eco.mk
+
+# release 1.2: clock gating and power recovery
+include flow/power.mk

@@ -115,6 +115,15 @@ foreach {iterm root} $macro_clock_pins {
     error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   $iterm connect $best
+
+  # A leaf that takes a macro's clock pin drives its wire too, so a small
+  # leaf buffer is made larger where CTS_MACRO_LEAF_BUF names one.
+  if {[info exists ::env(CTS_MACRO_LEAF_BUF)] && $::env(CTS_MACRO_LEAF_BUF) ne ""} {
+    set leaf [[$best getFirstOutput] getInst]
+    if {[[$leaf getMaster] getName] ne $::env(CTS_MACRO_LEAF_BUF)} {
+      $leaf swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_LEAF_BUF)]
+    }
+  }
 }
 
 # Port budgets follow the tree from here on. The constraints are read once

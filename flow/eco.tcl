@@ -18,6 +18,22 @@ proc failing {} {
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Power recovery: paths with slack to spare give it up to smaller cells
+# and higher thresholds, down to POWER_SETUP_MARGIN. Hold is repaired
+# again, and only what changed is routed.
+if {$::env(POWER_RECOVERY) > 0} {
+  puts "eco: power recovery"
+  global_route -start_incremental
+  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $dir/eco_drc_power.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  extract_for_timing eco_power
+  report_corners eco_power
+}
+
 # Each round repairs on extracted wires, lets the global router follow the
 # moved and new cells, and routes only what changed.
 tool_hook eco

@@ -1,6 +1,7 @@
 # Scan stitch by location, one clock domain per chain
 
-# Walk back from a clock pin through buffers and inverters to the port.
+# Walk back from a clock pin through buffers, inverters and clock gates to
+# the port.
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -12,6 +13,11 @@ proc clock_port {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
+    }
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {[regexp {^ICG} [[[$driver getInst] getMaster] getName]] && $gate_clock ne "NULL"} {
+      set net [$gate_clock getNet]
+      continue
     }
     set inputs {}
     foreach term [[$driver getInst] getITerms] {

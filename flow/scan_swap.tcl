@@ -42,7 +42,29 @@ foreach inst [$block getInsts] {
   $scan_inst rename $name
   incr swapped
 }
+
+# Clock gates pass the clock while scan_en is high, so that shift reaches
+# every flip-flop behind them. Their test enables leave the tie cell that
+# synthesis gave them, and a tie cell left without loads goes.
+set gates 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || $test_enable eq "NULL"} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
 global_connect
-puts "scan: $swapped flip-flops swapped, $kept other sequential cells kept"
+puts "scan: $swapped flip-flops swapped, $kept other sequential cells kept, $gates clock gates on scan_en"
 
 save_stage scan

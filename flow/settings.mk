@@ -93,6 +93,7 @@ export CTS_MAX_SKEW     = 50
 export CTS_NDR          = half
 export CTS_BALANCE      = 15
 export CTS_BALANCE_BUF  = BUFx4_ASAP7_75t_L
+export CTS_MACRO_LEAF_BUF =
 
 # repair after the tree, at both corners (ps)
 export HOLD_SLACK_MARGIN = 10
@@ -104,10 +105,19 @@ export GRT_ADJUSTMENT   = 0.25
 export DRT_END_ITER     = 64
 
 # ECO on the routed database
+# POWER_RECOVERY is the share of paths (percent) whose spare setup slack
+# goes to power before the repair rounds; 0 leaves it out.
 export ECO_ROUNDS       = 2
+export POWER_RECOVERY   = 0
+export POWER_SETUP_MARGIN = 20
 
 # finish
 export FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_FILES        = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The register-file macros ship no layout, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY  = fakeregfile_.*
+
+# A layout variant overrides the settings above from its own file.
+ifneq ($(FLOW_VARIANT),)
+include flow/$(FLOW_VARIANT)/settings.mk
+endif
