@@ -280,6 +280,7 @@ include scripts/integration.mk
 
 # functional ECO on the released layout
 include eco/eco.mk
+include tools/eco_equiv.mk
 
 # release 1.2: clock gating and power recovery
 include flow/power.mk
