@@ -26,3 +26,19 @@ $(POWER_SYNTH_NETLIST): $(POWER_SYNTH_DIR)/inputs.sha
 
 .PHONY: power-synth
 power-synth: $(POWER_SYNTH_NETLIST)
+
+# The gated netlist against the patched RTL, with the hints of its own
+# synthesis, and once with a gate held open, which must fail.
+.PHONY: power-equiv power-equiv-bad
+power-equiv: $(POWER_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(POWER_SYNTH_NETLIST) EQUIV_FILES=$(ECO_SRC)/rtl/files.f \
+	  EQUIV_STAGES=$(POWER_SYNTH_DIR)/hints EQUIV_DIR=$(POWER_DIR)/equiv EQUIV_EXTRA='clock_gates: as_enables' \
+	  -o $(POWER_SYNTH_NETLIST)
+
+power-equiv-bad: $(POWER_SYNTH_NETLIST)
+	mkdir -p $(POWER_DIR)/equiv_bad
+	sed -f tests/cases/power_equiv_bad.sed $(POWER_SYNTH_NETLIST) > $(POWER_DIR)/equiv_bad/$(TOP).v
+	test $$(diff $(POWER_SYNTH_NETLIST) $(POWER_DIR)/equiv_bad/$(TOP).v | grep -c '^>') -eq 1
+	$(call expect_failure,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(POWER_DIR)/equiv_bad/$(TOP).v \
+	  EQUIV_FILES=$(ECO_SRC)/rtl/files.f EQUIV_STAGES=$(POWER_SYNTH_DIR)/hints EQUIV_DIR=$(POWER_DIR)/equiv_bad/run \
+	  EQUIV_EXTRA='clock_gates: as_enables' -o $(POWER_SYNTH_NETLIST),$(POWER_DIR)/equiv_bad/report.txt,NOT-EQUIVALENT)

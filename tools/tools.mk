@@ -70,6 +70,7 @@ EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
 EQUIV_DIR     ?= build/equiv
 EQUIV_THREADS ?= 6
 EQUIV_WALL_S  ?= 3600
+EQUIV_EXTRA   ?=
 EQUIV_RUN      = eqcheck --config
 
 .PHONY: equiv
@@ -80,7 +81,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_FILES) tools/equiv.yaml.in tools/drop_outputs.py
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v -f $(EQUIV_FILES)
 	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@EXTRA@|$(EQUIV_EXTRA)|' \
 	  -e "s|@LIBS@|$$(printf "'%s', " $(SYNTH_LIBS) | sed 's/, $$//')|" \
 	  tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml
