@@ -18,19 +18,12 @@ proc failing {} {
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# Power recovery: paths with slack to spare give it up to smaller cells
-# and higher thresholds, down to POWER_SETUP_MARGIN. Hold is repaired
-# again, and only what changed is routed.
+# Power recovery: cells with setup slack to spare move to a higher
+# threshold, down to POWER_SETUP_MARGIN. The flavors share their layout, so
+# nothing is routed again.
 if {$::env(POWER_RECOVERY) > 0} {
   puts "eco: power recovery"
-  global_route -start_incremental
-  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  detailed_route -output_drc $dir/eco_drc_power.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-  extract_for_timing eco_power
+  source flow/vt_recovery.tcl
   report_corners eco_power
 }
 

@@ -105,8 +105,8 @@ export GRT_ADJUSTMENT   = 0.25
 export DRT_END_ITER     = 64
 
 # ECO on the routed database
-# POWER_RECOVERY is the share of paths (percent) whose spare setup slack
-# goes to power before the repair rounds; 0 leaves it out.
+# With POWER_RECOVERY at 1, cells with setup slack above POWER_SETUP_MARGIN
+# (ps) move to a higher threshold before the repair rounds.
 export ECO_ROUNDS       = 2
 export POWER_RECOVERY   = 0
 export POWER_SETUP_MARGIN = 20

@@ -12,5 +12,5 @@ export CTS_BUF_LIST     = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CTS_MACRO_LEAF_BUF = BUFx12f_ASAP7_75t_L
 
 # ECO on the routed database
-export POWER_RECOVERY   = 100
-export POWER_SETUP_MARGIN = 20
+export POWER_RECOVERY   = 1
+export POWER_SETUP_MARGIN = 10
