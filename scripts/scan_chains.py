@@ -9,7 +9,7 @@ from pathlib import Path
 
 CLOCKS = ["clk_core", "clk_cfg", "clk_adc_x", "clk_adc_y", "clk_adc_c"]
 EXTRA_SHIFTS = 64
-OUTPUTS = {"Y", "QN", "CON", "SN", "H", "L", "rdata_out"}
+OUTPUTS = {"Y", "QN", "CON", "SN", "H", "L", "rdata_out", "GCLK"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*$")
@@ -100,6 +100,9 @@ class Netlist:
             if driver is None:
                 return "none"
             cell, pins = self.instances[driver[0]]
+            if cell.startswith("ICG"):
+                net = pins["CLK"]
+                continue
             if kind(cell) not in ("buffer", "inverter"):
                 return "none"
             net = pins["A"]
