@@ -61,7 +61,7 @@ route_files = $(late_files) flow/route.tcl $(wildcard tools/pnr_route.tcl)
 route_vars  = DRT_END_ITER
 route_after = groute
 
-eco_files = $(late_files) flow/eco.tcl $(wildcard tools/pnr_eco.tcl)
+eco_files = $(late_files) flow/eco.tcl flow/vt_recovery.tcl $(wildcard tools/pnr_eco.tcl)
 eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER ECO_ROUNDS \
             POWER_RECOVERY POWER_SETUP_MARGIN
 eco_after = route
@@ -204,14 +204,18 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early_place
 
 
-# Whole sign-off from the sources: release 1.0, then the ECO on its routed
-# database, the own checks on both layouts, and both configurations, one
-# after the other.
-signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-layout eco-synth-patch
+# Whole sign-off from the sources: release 1.0, the ECO on its routed
+# database (release 1.1) and the gated layout (release 1.2), the own checks
+# on the three layouts, the gated netlist's equivalence, and the three
+# configurations, one after the other.
+signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-layout eco-synth-patch power-layout
 	$(MAKE) checks
 	$(MAKE) eco-checks
+	$(MAKE) power-checks
+	$(MAKE) power-equiv power-equiv-bad
 	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff_full
 	signoff run signoff/$(DESIGN_NAME)-$(ECO).toml --out $(ECO_DIR)/signoff_full
+	signoff run signoff/$(DESIGN_NAME)-power.toml --out $(POWER_DIR)/signoff_full
 
 # The DRC deck runs on a draw of the die's windows. These runs draw others,
 # each with a seed and a folder of its own, and the script lists which
