@@ -746,6 +746,144 @@ draw about 1.9 uW each at 1.125 GHz, mostly in their clock pins whatever the
 data, and the tree that drives them adds 6.6 mW. The combinational logic
 takes 10.4 mW.
 
+Power plan of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 60.16 mW (run r11). The macros take 29.77 mW of it, so
+the logic draws 31.66 mW. We read it cell by cell from that run's instance
+table with the workload's activity (``scripts/power_breakdown.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - clock tree (446 BUFx12f leaves, 32 trunk and root buffers)
+     - 478
+     - 6.62
+   * - flip-flops
+     - 6,911
+     - 13.40
+   * - combinational logic
+     - 35,838
+     - 9.17
+   * - repair and hold buffers
+     - 3,785
+     - 1.20
+   * - macro views (leakage)
+     - 9
+     - 1.27
+
+The flip-flops split by unit as follows (mW): tap filters 3.80, Farrow
+stages 3.28, regressor 1.56, phase path 1.42, delay buffers 1.27, lane
+readers 0.90, lane writers 0.77, registers 0.20, status 0.10. A
+flip-flop whose data never moves still draws about 0.69 uW on ``clk_cfg``
+(562.5 MHz), so its clock pin costs about 1.38 uW at 1.125 GHz. Of the
+13.4 mW of flip-flops, some 8.8 mW is therefore clock-pin power that only a
+stopped clock saves. The leaves of the tree take 5.75 mW, 3.0 mW of it
+internal to the BUFx12f cells, each of which drives about 16 clock pins.
+
+Only 1,181 of the 7,152 register bits load under a condition in the RTL.
+The rest (the Farrow stages, the regressor, most of the phase path and the
+tap filters' pipelines) take new data every cycle by design, and the RTL is
+locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - bits
+     - condition
+     - duty in the workload
+     - gated by synthesis
+   * - delay buffers, ``odd_q`` and ``even_q``
+     - ``clk_core``
+     - 256
+     - alternate cycles
+     - 0.5
+     - yes, 256
+   * - AXI write data, addresses and strobes (``u_regs``)
+     - ``clk_cfg``
+     - 55
+     - an AXI handshake
+     - about 0.02 (AWVALID 0.022, ARVALID 0.011)
+     - yes, 55
+   * - configuration registers (``u_regs``)
+     - ``clk_cfg``
+     - 191
+     - a register write
+     - below 0.01
+     - no
+   * - tap registers of the four tap filters
+     - ``clk_core``
+     - 384
+     - an LMS update
+     - up to 0.89 (the words' valid duty)
+     - no
+   * - phase path (unwrap, estimate)
+     - ``clk_core``
+     - 190
+     - a valid tone sample
+     - up to 0.89
+     - no
+   * - lane readers (hold, fill, capture, settle)
+     - ``clk_core``
+     - 105
+     - alignment events
+     - below 0.01
+     - no
+
+Synthesis leaves an enable on its multiplexer where it reads a
+synchronous reset that comes through the reset chain's test bypass, since
+that bypass reads the reset port, which also clears the chain's first
+flip-flops. This holds the configuration registers, the lane readers and
+the phase path (a trial synthesis without the bypass gated 695 bits). The
+tap registers were not gated in either trial. The gates are ICGx2 cells
+with a minimum group of 8 bits. A gate costs about as much clock-pin power
+as two flip-flops, so a group at half duty pays for it from four bits on,
+and eight keeps the number of gated branches in the tree small. Each
+gate's test enable is driven from ``scan_en``, so shift clocks every
+flip-flop.
+
+The levers and the saving that each can give, worked from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - worked saving
+     - basis
+   * - clock gating (311 bits in 28 gates)
+     - 0.25 mW
+     - 256 bits at half duty and 55 at 0.02, 1.38 or 0.69 uW a clock pin,
+       0.96 uW a sink of tree power, less 28 gates
+   * - lighter clock tree (BUFx4f and BUFx6f leaves)
+     - 1.9 mW
+     - BUFx4f takes 1.03 fJ a cycle against 2.88 fJ for BUFx12f at TT;
+       the clock group fell from 5.76 to 3.86 mW at the tree stage (run r15)
+   * - threshold recovery on the routed paths
+     - 0.4 mW
+     - an SLVT gate draws 1.67 times and an LVT gate 1.16 times the
+       internal power of its RVT twin (NAND2xp5, TT); about a third of the
+       logic is LVT or SLVT and most of it has slack to spare
+   * - total
+     - about 2.6 mW
+     - 8 % of the logic's 31.7 mW
+
+The aim of 10 % (about 3 mW) is not in reach: the clock pins of the 84 %
+of registers that load every cycle draw about 7 mW that only an RTL change
+could stop. The goals of release 1.2 are therefore the estimate with a
+small allowance, **power_mw at most 58.0 mW and clock_power_mw at most
+5.0 mW**, set in ``signoff/bagan_jc-power.toml`` before the first sign-off
+run of the new layout. Sizing down was left out, because it moves cells on
+a routed layout, and the threshold flavors share their layout, so a swap
+needs no new wire. The recovery keeps 10 ps of setup slack at the slow
+corner in the flow's timing, which reads about 5 ps below sign-off's, so no
+swapped cell sets the block's worst path (release 1.1: setup +11.3 ps,
+hold +7.8 ps).
+
 Rails run on M1 and M2, straps on M5 and M6, M7 straps at 10 um pitch or
 less with a pair over every macro, and wide M8 and M9 straps carry the
 supply. Signals stay on M1 to M7.

@@ -15,6 +15,25 @@ bagan_jc,setup_slack_ns,0.011564
 bagan_jc,synth_cells,41084
 bagan_jc,timed_endpoints,36023
 bagan_jc,wire_length_um,233560
+bagan_jc-power,bench_ck_latency_cycles,25
+bagan_jc-power,bench_jitter_removed_db,9.15
+bagan_jc-power,bench_polarity_jitter_removed_db,9.68
+bagan_jc-power,bench_samples_per_cycle,16
+bagan_jc-power,bench_terr_invert_freeze_latency_cycles,-1
+bagan_jc-power,bench_terr_invert_latency_cycles,0
+bagan_jc-power,cell_area_um2,6748.83
+bagan_jc-power,core_area_um2,14637.4
+bagan_jc-power,die_area_um2,15764.6
+bagan_jc-power,excepted_endpoints,298
+bagan_jc-power,exceptions,11
+bagan_jc-power,hold_slack_ns,0.007942
+bagan_jc-power,max_delays_ns,0.5
+bagan_jc-power,period_ns,0.8889
+bagan_jc-power,power_mw,57.268
+bagan_jc-power,setup_slack_ns,0.014277
+bagan_jc-power,synth_cells,39915
+bagan_jc-power,timed_endpoints,36147
+bagan_jc-power,wire_length_um,230839
 bagan_jc-terr_invert,bench_ck_latency_cycles,25
 bagan_jc-terr_invert,bench_jitter_removed_db,9.15
 bagan_jc-terr_invert,bench_polarity_jitter_removed_db,9.68
