@@ -14,6 +14,11 @@ read_sdc $::env(READBACK_SDC)
 puts "sdc_readback: done reading $::env(READBACK_SDC)"
 read_spef $::env(READBACK_SPEF)
 
+# router's own timing options, if any
+if {[file exists tools/pnr_readback.tcl]} {
+  source tools/pnr_readback.tcl
+}
+
 set table [open $::env(READBACK_OUT) w]
 puts $table "# written by scripts/sdc_readback.tcl from $::env(READBACK_SDC) and $::env(READBACK_SPEF)"
 
