@@ -75,6 +75,11 @@ patched RTL for the four-state simulation. The placement gate reads release
 1.0's placed database there, because the ECO starts from the routed one.
 Each check was seen failing on its planted fault on release 1.0's layout.
 
+Release 1.2 gets the same checks and the floorplan and scan check
+(``make power-checks``, results in ``build/power/checks``). Its flip-flops
+behind clock gates count in the skew and insertion figures, and the scan
+checks follow a gated clock back through its gate to the port.
+
 Checks of the ECO and the release
 ---------------------------------
 
@@ -110,6 +115,22 @@ Checks of the ECO and the release
    * - ``drc-windows``
      - which of the die's 162 DRC windows the seeded ``drc`` runs checked
      - a window not checked by any run fails it
+   * - ``eco-equiv-chain``
+     - the ECO's sign-off netlist against the fresh synthesis, register by
+       register; with ``eco-equiv`` the proof reaches the patched RTL
+     - ``eco-equiv-chain-bad``: xi's sign register on a constant (run r13)
+   * - sign-off faults of ``bagan_jc-terr_invert``
+     - 15 mutants of the ECO's added RTL lines, each planted in the patched
+       copy, must fail the bench's ``terr_invert`` test
+     - each fault is itself the bad input; 15 of 15 caught
+   * - ``power-equiv``
+     - release 1.2's gated netlist against the patched RTL, clock gates read
+       as enables
+     - ``power-equiv-bad``: the write-data gate held open
+   * - ``power-lef-compare``
+     - release 1.2's abstract against release 1.1's: outline, pins, layers
+       and shapes
+     - ``power-lef-compare-bad``: ``out_xi_data[0]`` one track up
 
 Scan shift
 ----------
@@ -261,12 +282,21 @@ For the ECO, sign-off's ``files.synth`` is release 1.0's synthesis netlist
 with the same patch as the layout, not the fresh synthesis. The fresh
 synthesis rebuilds two multipliers that the change does not touch, and
 ``equiv`` left 25 of their points undecided against the layout (18 with
-``patience = 8``, run r11). The patched netlist itself has no direct proof
-against the patched RTL, because ``eco-equiv-patched`` found no verdict in
-15 minutes (run r12), having no synthesis stages of its own. It rests on
-``equiv`` to the ECO layout, on ``rtl`` with the Farrow products on random
-runs, and on the products lying outside the patch, in logic that
-``ci-equiv`` proves for release 1.0.
+``patience = 8``, run r11). The direct proof of the patched netlist against
+the patched RTL, ``eco-equiv-patched``, found no verdict in 15 minutes (run
+r12), and a later try with the fresh synthesis's stages left 491 points
+undecided after an hour. It is proved in two steps instead (run r13):
+``eco-equiv`` proves the fresh synthesis against the patched RTL, and
+``eco-equiv-chain`` proves the patched netlist against the same fresh
+synthesis, register by register, in 15 s at 4 threads.
+``eco-equiv-chain-bad`` must fail, with xi's sign register tied to a
+constant.
+
+Release 1.2's netlist is a new synthesis with clock gates, and
+``power-equiv`` proves it against the patched RTL with the hints of that
+synthesis, reading each gate as the enable of its flip-flops (13 s, run
+r16). It runs in ``make signoff``, because CI is already near its
+20-minute aim.
 
 SDC read-back
 -------------
@@ -278,6 +308,15 @@ and hold of every path group with sign-off's. The tolerance is 4 ps plus
 own SPEF. On both layouts all 72 figures of both modes at SS, TT and FF
 pass, and ``sdc-readback-bad`` fails on a planted wrong period and a
 dropped false path (run r12).
+
+On release 1.2 (``make power-sdc-readback``) 71 of the 72 figures pass.
+``clk_adc_y`` setup at SS reads 140.3 ps against sign-off's 147.7 ps, 3.4 ps
+beyond the tolerance with sign-off's own SPEF, on a path with 148 ps of
+slack whose last full adder drives a register-file pin at a slew where the
+two timers differ by 7.3 ps (run r16). The item is open. The read-back
+times each gate input alone, as sign-off does (``tools/pnr_readback.tcl``),
+since the router's default timed full adders in the CORDIC up to 10 ps
+slower with ``scan_en`` held at 0.
 
 The tolerance grows with the path because a fixed 12 ps failed on the ECO
 layout's read-back path of 1.67 ns, which moved by 50.3 ps with the

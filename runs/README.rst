@@ -142,3 +142,43 @@ short record beside this table.
      - 0
      - 46,881, 47,012
      - 6,911, 6,924
+   * - :doc:`r13_eco_equiv_patched`
+     - 37e3e69
+     - the ECO's patched netlist proved through the fresh synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r14_drc_windows`
+     - 1f7f382
+     - seeded ``drc`` runs on releases 1.0 and 1.1, 148 of 162 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - :doc:`r15_power_levers`
+     - 6706d1a
+     - power analysis, gated synthesis, tree and recovery trials
+     - +5.0 (tree stage)
+     - 0
+     - 
+     - 
+     - 
+     - 45,225
+     - 
+   * - :doc:`r16_release_1_2_layout`
+     - 6706d1a
+     - release 1.2 layout, whole sign-off PASS, recorded
+     - +14.3 (sign-off)
+     - 0
+     - +7.9 FF (sign-off)
+     - 0
+     - 0
+     - 45,865
+     - 6,749
