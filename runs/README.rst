@@ -182,3 +182,14 @@ short record beside this table.
      - 0
      - 45,865
      - 6,749
+   * - :doc:`r17_release_1_2`
+     - 6706d1a
+     - clean checkout to the three GDS, own checks on all three, DRC seeds
+       on release 1.2 (145 of 162 windows)
+     - +14.3 (r16)
+     - 0
+     - +7.9 FF (r16)
+     - 0
+     - 0
+     - 45,865
+     - 6,749
