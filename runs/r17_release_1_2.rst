@@ -20,11 +20,12 @@ gated netlist before the whole sign-offs:
    * - 1.1
      - 853d44eb... (as r11)
      - 6 of 6
-     - see below
+     - 31 checks passed, ``faults`` failed to copy the project (disk
+       full); see below
    * - 1.2
      - 068b9fb9... (as r16)
      - 6 of 6, floorplan and scan check passed
-     - see below
+     - PASS, 30 checks, the recorded figures included
 
 ``power-equiv`` proved the gated netlist against the patched RTL, and
 ``power-equiv-bad`` was found not equivalent as planted. Release 1.2's DEF
@@ -38,8 +39,11 @@ sign-off was starting, beside two streams of seeded DRC runs on release
 1.2, and the kernel ended ``make signoff`` (``Killed``). Release 1.0's
 sign-off had passed. The two remaining sign-offs were run again in the same
 build, one after the other, with the commands of the ``signoff`` target.
-Their verdicts are in the table of the README and in the closing lines of
-this record.
+Release 1.2's passed. Release 1.1's passed every check but ``faults``,
+whose 15 copies of the project stopped with ``No space left on device``:
+earlier sign-off runs had left 39 GB of copies in the temporary folder.
+With those removed, ``--only faults`` ran again in the same build with an
+``--out`` of its own; its verdict is given at the end of this record.
 
 DRC windows of release 1.2
 --------------------------
@@ -66,3 +70,15 @@ Not run
 
 ``signoff run --release`` was not run for the three configurations on this
 build: the six-hour limit of the session came first.
+
+Release 1.1's faults, run again
+-------------------------------
+
+.. code-block:: text
+
+   PASS  faults       15 of 15 items passed, 610 s
+   SIGNOFF PARTIAL bagan_jc-terr_invert (not signed off): 1 passed; not run: ...
+
+Together with the other 31 checks of the whole run this covers every check
+of release 1.1's configuration on this build, but in two runs, not one
+whole SIGNOFF PASS.
