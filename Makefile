@@ -207,15 +207,25 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 # Whole sign-off from the sources: release 1.0, the ECO on its routed
 # database (release 1.1) and the gated layout (release 1.2), the own checks
 # on the three layouts, the gated netlist's equivalence, and the three
-# configurations, one after the other.
-signoff: $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views) eco-layout eco-synth-patch power-layout
-	$(MAKE) checks
-	$(MAKE) eco-checks
-	$(MAKE) power-checks
-	$(MAKE) power-equiv power-equiv-bad
-	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff_full
-	signoff run signoff/$(DESIGN_NAME)-$(ECO).toml --out $(ECO_DIR)/signoff_full
-	signoff run signoff/$(DESIGN_NAME)-power.toml --out $(POWER_DIR)/signoff_full
+# configurations. The steps run one after the other, never beside each
+# other or beside a seeded DRC run, with pinned thread counts, so that the
+# machine's memory bounds no step. Each step prints its wall time and the
+# largest resident size of any one of its processes.
+SIGNOFF_THREADS ?= 12
+signoff_step = @echo "signoff step $(1): start $$(date -u +%T)"; \
+  /usr/bin/time -f "signoff step $(1): %e s, largest process %M kB" $(2)
+
+signoff:
+	$(call signoff_step,release-1.0-layout,$(MAKE) --no-print-directory $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views))
+	$(call signoff_step,release-1.1-layout,$(MAKE) --no-print-directory eco-layout eco-synth-patch)
+	$(call signoff_step,release-1.2-layout,$(MAKE) --no-print-directory power-layout)
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
+	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
+	$(call signoff_step,power-checks,$(MAKE) --no-print-directory power-checks)
+	$(call signoff_step,power-equiv,$(MAKE) --no-print-directory power-equiv power-equiv-bad)
+	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
+	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_DIR)/signoff_full)
+	$(call signoff_step,signoff-1.2,signoff run signoff/$(DESIGN_NAME)-power.toml -j $(SIGNOFF_THREADS) --out $(POWER_DIR)/signoff_full)
 
 # The DRC deck runs on a draw of the die's windows. These runs draw others,
 # each with a seed and a folder of its own, and the script lists which
