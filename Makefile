@@ -7,6 +7,8 @@ SHELL := /bin/bash
 BUILD := build
 export SYNTH_NETLIST
 export SDC_FILE ?= constraints/bagan_jc_flow.sdc
+FUNC_SDC ?= constraints/bagan_jc_func.sdc
+VIEWS_SDC ?= constraints/bagan_jc_views.sdc
 sdc_files = $(SDC_FILE) $(filter-out %_views.sdc,$(wildcard constraints/bagan_jc_*.sdc))
 
 .PHONY: all floorplan pdn scan place ir cts groute route eco final signoff signoff-slack check-floorplan \
@@ -63,7 +65,7 @@ route_after = groute
 
 eco_files = $(late_files) flow/eco.tcl flow/vt_recovery.tcl $(wildcard tools/pnr_eco.tcl)
 eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER ECO_ROUNDS \
-            POWER_RECOVERY POWER_SETUP_MARGIN
+            POWER_RECOVERY POWER_SETUP_MARGIN MACRO_PIN_SLEW MACRO_PIN_BUFFER
 eco_after = route
 
 final_files = $(late_files) flow/finish.tcl
@@ -288,6 +290,7 @@ include scripts/checks.mk
 include flow/picture.mk
 include flow/handoff.mk
 include scripts/sdc_readback.mk
+include scripts/table_range.mk
 
 # integration notes
 include scripts/integration.mk
@@ -298,3 +301,4 @@ include tools/eco_equiv.mk
 
 # release 1.2: clock gating and power recovery
 include flow/power.mk
+include flow/fast.mk

@@ -894,3 +894,224 @@ pitch** in both directions, VDD and VSS offset by half a pitch, each bump
 feeding the M9 straps under a 16 um pad. The block is the only level, so
 the whole limit of 3 % per rail is its own, from the pads down to the cell
 rails.
+
+
+Speed grade at 1.2 GHz
+----------------------
+
+The faster grade of the port keeps release 1.2's function, ports, pins and
+outline and runs the core and the three converter clocks at 1.2 GHz
+(833.33 ps), the configuration clock at 600 MHz (1,666.66 ps, still divided
+2:1 from the core), so 19.2 GS/s in all. Every other target keeps its
+absolute figure, the port budgets (400, 445, 355 and 890 ps) among them. The
+periods are written to 0.01 ps so that ``clk_cfg`` is exactly twice
+``clk_core``, as the clock unit divides it. The constraints of the grade are
+``constraints/fast_flow.sdc`` and ``fast_func.sdc``, beside the shared shift
+SDC, and its settings ``flow/fast/settings.mk``.
+
+Release 1.2 at the new periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's routed database at the new periods with the
+functional constraints of the grade (5 % OCV, 25 and 45 ps of uncertainty)
+and the SS parasitics of run r16, worst path to each endpoint
+(``scripts/speed_grade.tcl``, grouped by ``scripts/speed_grade.py``). At
+888.9 ps the worst slack was +14.3 ps; at 833.33 ps 1,154 endpoints fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of path
+     - failing
+     - worst slack (ps)
+     - cells on the worst path
+     - wire delay on it
+   * - configuration read (``clk_cfg``, AXI read multiplexer)
+     - 6
+     - -63.3
+     - 27
+     - 1.5 %
+   * - CORDIC and unwrap
+     - 165
+     - -41.4
+     - 28
+     - 0.6 %
+   * - Farrow multiply
+     - 129
+     - -41.1
+     - 15
+     - 0.2 %
+   * - tap filters (products and sums)
+     - 356
+     - -41.0
+     - 20
+     - 0.5 %
+   * - register-file read data into the Farrow stages
+     - 37
+     - -39.8
+     - 11
+     - 0.9 %
+   * - configuration registers into the datapath
+     - 343
+     - -38.6
+     - 32
+     - 0.7 %
+   * - LMS update of the taps
+     - 60
+     - -34.1
+     - 17
+     - 2.8 %
+   * - core reset into the lane readers
+     - 57
+     - -31.7
+     - 8
+     - 5.2 %
+   * - lane readers
+     - 1
+     - -14.6
+     - 11
+     - 0.4 %
+   * - ports, Gray pointers, clock-gate enables, lane writers
+     - 0
+     - +145.0 or more
+     -
+     -
+
+The wire delay counts the RC delay of the wires alone, so the loads that
+the wires add to their drivers are in the cells' share. Every failing group
+is logic depth inside one unit. The ports, the Gray pointers into their
+synchronizers and the clock-gate enables keep their slack, because their
+budgets are absolute.
+
+Levers
+~~~~~~
+
+What each lever can give, worked from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - worked gain
+     - basis
+   * - synthesis at the new periods
+     - the whole 41 ps, for about 1 % of area
+     - synthesis of the gated netlist at 833.33 ps meets the clock by its
+       own estimate of the layout, with 40,763 cells against 39,924 and an
+       area of 7,085.5 against 7,033.7 um2
+   * - threshold voltage on the failing paths
+     - about 50 ps
+     - the worst paths hold 8,442 SLVT, 6,689 LVT and 6,766 RVT stages, and
+       LVT is about 1.28 times faster than RVT at SS, so a 740 ps path with
+       a third of its delay in RVT gains some 55 ps; release 1.2 has 9.8 %
+       SLVT against the 35 % limit, and its recovery kept only 10 ps of
+       slack on the paths it touched
+   * - placement that follows the data flow
+     - a few ps on the failing groups
+     - their wires take 0.2 to 5 % of the delay; the long buses to the
+       east pins (``out_*``) keep 145 ps of slack
+   * - clock latency on the worst paths
+     - up to about 40 ps
+     - ``clk_core`` skew is 34.0 ps against the 80 ps limit, but both ends
+       of each failing path sit in one unit, mostly on the same leaves
+   * - an RTL change
+     - not needed
+     - the levers above cover the 41 ps
+
+We therefore take synthesis at the new periods first, with the threshold
+recovery of release 1.2 and its flow. The threshold lever and the clock
+latency stay in reserve, and the placement regions of the data flow were
+not written, since the wires' share shows little to gain.
+
+Margins that scale with the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Fiber skew.** ``DELAY`` reaches 127, and 19 cycles of it are spent before
+any skew is covered (the estimate reaches the Farrow input 18 cycles after
+its ``ck`` word, and the reset value adds look-back), so 108 cycles are
+left for the lag at any period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 888.9 ps
+     - 833.33 ps
+   * - 128 cycles of buffer
+     - 113.8 ns
+     - 106.7 ns
+   * - largest lag covered (108 cycles)
+     - 96.0 ns
+     - 90.0 ns
+   * - ``DELAY`` for 80 ns of lag
+     - 109
+     - 115
+   * - left beyond 80 ns
+     - 16.0 ns
+     - 10.0 ns
+
+**Elastic buffers.** Every limit of the fill window is counted in cycles
+(32 words, limits at 1 and 30, offsets 4 to 20, a synchronizer bias of
+about three cycles), and the converter clocks keep the core's mean
+frequency, so the accepted offsets still hold. Each count stands for 6.25 %
+less time: the room for a converter clock's wander before a window fault
+goes from 2.7 to 2.5 ns, and the span of the offsets that covers a leading
+clock from 14.2 to 13.3 ns. The 500 ps bound from a Gray launch register to
+its synchronizer stays below one cycle.
+
+**Synchronizers.** The Gray pointer buses end in two-stage synchronizers
+whose first stages are SDFHx1 after the scan swap. The resolution time is
+the period less clock to output, the second stage's reset gate and its
+setup: 708.6 ps at 888.9 ps and 653.0 ps at 833.33 ps on the worst pair of
+release 1.2. The Liberty gives no resolution constant, so we assume
+tau = 15 ps and a window of 20 ps at SS, with each bus changing once a
+cycle. The block's ten buses then give an MTBF of about 41,000 years today
+and about 890 years at 1.2 GHz, a factor of 46. The result rests on tau:
+at 20 ps the same figures are 111 and 6 days. These are estimates, and the
+cell's resolution constant at SS must be characterized before the grade is
+used in a chip; a third stage would change the function.
+
+**Test ports.** Each scan port takes a fifth of its chain's period outside
+the block. In the functional mode that is 166.7 ps on the core and
+converter chains (177.8 ps today) and 333.3 ps on the configuration chain
+(355.6 ps); the shift mode at 200 MHz keeps 1,000 ps.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+At the same activity per cycle the dynamic power grows by 1.2 / 1.125, and
+the leakage stays. From release 1.2's breakdown (run r16, TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - 1.125 GHz (r16)
+     - 1.2 GHz
+   * - clock tree and gates
+     - 4.43
+     - 4.72
+   * - flip-flops
+     - 13.33
+     - 14.22
+   * - combinational logic and buffers
+     - 9.73
+     - 10.38
+   * - register-file views
+     - 1.28
+     - 1.29
+   * - register files at the specification's 4 and 2.5 mW
+     - 28.50
+     - 28.50
+   * - total
+     - 57.27
+     - 59.10
+   * - total, register files scaled to 1.2 GHz (30.40)
+     - 57.27
+     - 61.00
+
+The static drop follows the current, 2.26 % on VDD in run r16, so about
+2.33 % with the register files at their locked figures and 2.41 % with
+them scaled. All of these are estimates, on the register files' typical
+views, and the cells that close timing at 1.2 GHz add power that the
+scaling leaves out.

@@ -135,7 +135,7 @@ mkdir -p $(dir $(3))
 rm -f $(3)
 for run in setup:SS hold:FF; do check=$${run%:*}; corner=$${run#*:}; \
   LMS_CHECK=$$check LMS_CORNER=$$corner LMS_SPEF=$(2)/parasitics/$$corner.spef STAGE_INPUT=$(1)/$(DESIGN_NAME).odb \
-  SDC_FILE=constraints/bagan_jc_func.sdc LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" MACRO_LIB_FILES='$(macro_views)' \
+  SDC_FILE=$(FUNC_SDC) LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" MACRO_LIB_FILES='$(macro_views)' \
     $(PNR_RUN_AT) 2 scripts/lms_slack.tcl > $(3).$$corner.log 2>&1 || { tail -5 $(3).$$corner.log; exit 1; }; \
   grep '^lms ' $(3).$$corner.log >> $(3); \
 done
@@ -151,7 +151,7 @@ lms-slack: $(macro_views)
 # Hand-off views of the ECO layout and their checks, as for release 1.0,
 # in $(ECO_DIR)/handoff. make handoff builds both.
 eco_handoff_vars = handoff_final=$(eco_final_dir) handoff_dir=$(ECO_DIR)/handoff \
-                   handoff_check_dir=$(ECO_DIR)/handoff_check ECO_HANDOFF_NESTED=1
+                   handoff_check_dir=$(ECO_DIR)/handoff_check ECO_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1
 
 .PHONY: eco-handoff eco-handoff-checks
 eco-handoff: $(eco_final_dir)/$(DESIGN_NAME).gds

@@ -27,10 +27,29 @@ if {$::env(POWER_RECOVERY) > 0} {
   report_corners eco_power
 }
 
+# Register-file input pins
+# The register files' check tables end at 227 ps of data slew. A pin that is
+# driven slower than MACRO_PIN_SLEW (ps) gets a buffer of its own, so that no
+# timer extrapolates its checks.
+set buffered 0
+if {$::env(MACRO_PIN_SLEW) > 0} {
+  set macros [get_cells -filter "ref_name =~ fakeregfile*"]
+  foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::env(MACRO_PIN_SLEW)} {
+      puts "eco: [get_full_name $pin] slew [format %.1f $slew] ps, buffered"
+      insert_buffer -buffer_cell $::env(MACRO_PIN_BUFFER) -load_pins $pin -buffer_name macro_pin_buf \
+        -net_name macro_pin_net
+      incr buffered
+    }
+  }
+  puts "eco: $buffered register-file pins buffered"
+}
+
 # Each round repairs on extracted wires, lets the global router follow the
 # moved and new cells, and routes only what changed.
 tool_hook eco
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && [failing]} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($buffered > 0 && $round == 1 || [failing])} {incr round} {
   puts "eco: round $round"
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -48,15 +48,18 @@ $(handoff_dir)/$(DESIGN_NAME).lef: $(handoff_inputs) scripts/open_supply_pins.py
 	  --clearance $(HANDOFF_SUPPLY_CLEARANCE) | tee -a $(handoff_dir)/lef.log; exit $${PIPESTATUS[0]}
 	rm $@.written
 
-$(handoff_dir)/$(DESIGN_NAME)_%.lib: $(handoff_inputs) constraints/bagan_jc_views.sdc $(sdc_files)
+$(handoff_dir)/$(DESIGN_NAME)_%.lib: $(handoff_inputs) $(VIEWS_SDC) $(sdc_files)
 	mkdir -p $(@D)
-	HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_FILE=$@ SDC_FILE=constraints/bagan_jc_views.sdc \
+	HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_FILE=$@ SDC_FILE=$(VIEWS_SDC) \
 	  LIB_FILES='$(view_libs_$*)' MACRO_LIB_FILES= \
 	  $(handoff_run) 2>&1 | tee $(handoff_dir)/lib_$*.log; exit $${PIPESTATUS[0]}
 
-$(handoff_dir)/$(DESIGN_NAME)_%.sdc: $(handoff_inputs) $(sdc_files)
+mode_sdc_func  = $(FUNC_SDC)
+mode_sdc_shift = constraints/bagan_jc_shift.sdc
+
+$(handoff_dir)/$(DESIGN_NAME)_%.sdc: $(handoff_inputs) $(sdc_files) $(FUNC_SDC)
 	mkdir -p $(@D)
-	HANDOFF_VIEW=sdc HANDOFF_FILE=$@ SDC_FILE=constraints/bagan_jc_$*.sdc \
+	HANDOFF_VIEW=sdc HANDOFF_FILE=$@ SDC_FILE=$(mode_sdc_$*) \
 	  $(handoff_run) 2>&1 | tee $(handoff_dir)/sdc_$*.log; exit $${PIPESTATUS[0]}
 
 # Checks of the views. They read what build/handoff holds and never start
@@ -107,7 +110,7 @@ compare-views:
 	  for side in flat view; do \
 	    COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_DIR=$(compare_dir) COMPARE_VIEW=$$view \
 	    COMPARE_SLEW=$(COMPARE_SLEW) COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_SPEF=$(handoff_final)/final.spef \
-	    STAGE_INPUT=$(handoff_final)/$(DESIGN_NAME).odb SDC_FILE=constraints/bagan_jc_views.sdc \
+	    STAGE_INPUT=$(handoff_final)/$(DESIGN_NAME).odb SDC_FILE=$(VIEWS_SDC) \
 	    LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" \
 	      $(PNR_RUN_AT) $(HANDOFF_THREADS) scripts/compare_views.tcl > $(compare_dir)/$${side}_$$corner.log 2>&1 || \
 	      { tail -20 $(compare_dir)/$${side}_$$corner.log; exit 1; }; \

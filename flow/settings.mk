@@ -110,6 +110,10 @@ export DRT_END_ITER     = 64
 export ECO_ROUNDS       = 2
 export POWER_RECOVERY   = 0
 export POWER_SETUP_MARGIN = 20
+# Register-file input pins slower than MACRO_PIN_SLEW (ps) get a buffer; 0
+# leaves them as routed.
+export MACRO_PIN_SLEW   = 0
+export MACRO_PIN_BUFFER = BUFx4_ASAP7_75t_R
 
 # finish
 export FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -47,7 +47,7 @@ endif
 	done
 	mkdir -p $(INTEGRATION_DIR)
 	for corner in $(integration_corners); do \
-	  LIB_FILES="$${LIB_FILES//_SS_/_$${corner}_}" SDC_FILE=constraints/bagan_jc_func.sdc \
+	  LIB_FILES="$${LIB_FILES//_SS_/_$${corner}_}" SDC_FILE=$(FUNC_SDC) \
 	  STAGE_INPUT=$(INTEGRATION_DB) INTEGRATION_SPEF=$(INTEGRATION_SPEF) INTEGRATION_CORNER=$$corner \
 	  INTEGRATION_OUT=$(INTEGRATION_DIR)/clocks_$$corner.tsv \
 	  $(PNR_RUN_AT) $(INTEGRATION_THREADS) scripts/integration_figures.tcl > $(INTEGRATION_DIR)/clocks_$$corner.log 2>&1 || \
