@@ -207,13 +207,16 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 
 
 # Whole sign-off from the sources: release 1.0, the ECO on its routed
-# database (release 1.1) and the gated layout (release 1.2), the own checks
-# on the three layouts, the gated netlist's equivalence, and the three
-# configurations. The steps run one after the other, never beside each
+# database (release 1.1), the gated layout (release 1.2) and its 1.2 GHz
+# grade (release 1.3), the own checks on the four layouts, the gated
+# netlists' equivalence, and the four configurations. The steps run one after the other, never beside each
 # other or beside a seeded DRC run, with pinned thread counts, so that the
 # machine's memory bounds no step. Each step prints its wall time and the
 # largest resident size of any one of its processes.
 SIGNOFF_THREADS ?= 12
+# The ECO's configuration lists 15 faults, which sign-off runs side by side
+# on copies of the project; at 12 cores they took the machine to 40.5 GiB.
+SIGNOFF_ECO_THREADS ?= 8
 signoff_step = @echo "signoff step $(1): start $$(date -u +%T)"; \
   /usr/bin/time -f "signoff step $(1): %e s, largest process %M kB" $(2)
 
@@ -221,13 +224,18 @@ signoff:
 	$(call signoff_step,release-1.0-layout,$(MAKE) --no-print-directory $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views))
 	$(call signoff_step,release-1.1-layout,$(MAKE) --no-print-directory eco-layout eco-synth-patch)
 	$(call signoff_step,release-1.2-layout,$(MAKE) --no-print-directory power-layout)
+	$(call signoff_step,release-1.3-layout,$(MAKE) --no-print-directory fast-layout)
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
 	$(call signoff_step,power-checks,$(MAKE) --no-print-directory power-checks)
 	$(call signoff_step,power-equiv,$(MAKE) --no-print-directory power-equiv power-equiv-bad)
+	$(call signoff_step,fast-checks,$(MAKE) --no-print-directory fast-checks)
+	$(call signoff_step,fast-equiv,$(MAKE) --no-print-directory fast-equiv fast-equiv-bad)
 	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
-	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_DIR)/signoff_full)
+	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_ECO_THREADS) --out $(ECO_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.2,signoff run signoff/$(DESIGN_NAME)-power.toml -j $(SIGNOFF_THREADS) --out $(POWER_DIR)/signoff_full)
+	$(call signoff_step,signoff-1.3,signoff run signoff/$(DESIGN_NAME)-fast.toml -j $(SIGNOFF_THREADS) --out $(FAST_DIR)/signoff_full)
+	$(call signoff_step,fast-table-range,$(MAKE) --no-print-directory fast-table-range)
 
 # The DRC deck runs on a draw of the die's windows. These runs draw others,
 # each with a seed and a folder of its own, and the script lists which
@@ -268,7 +276,7 @@ $(hold_dir)/%.txt: $(final_dir)/$(DESIGN_NAME).gds scripts/hold_report.tcl $(mac
 	test -f $(HOLD_SPEF) || { echo "no parasitics $(HOLD_SPEF): run make signoff first"; exit 1; }
 	mkdir -p $(@D)
 	HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_SPEF=$(HOLD_SPEF) \
-	  STAGE_INPUT=$(final_dir)/$(DESIGN_NAME).odb SDC_FILE=constraints/bagan_jc_$(word 1,$(subst _, ,$*)).sdc \
+	  STAGE_INPUT=$(final_dir)/$(DESIGN_NAME).odb SDC_FILE=$(mode_sdc_$(word 1,$(subst _, ,$*))) \
 	  LIB_FILES='$(subst _SS_,_$(word 2,$(subst _, ,$*))_,$(LIB_FILES))' MACRO_LIB_FILES='$(macro_views)' \
 	  $(PNR_RUN_AT) 2 scripts/hold_report.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	grep -q '^all ' $@.log || { echo "no hold figures in $@.log"; exit 1; }

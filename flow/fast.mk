@@ -2,6 +2,7 @@
 # periods and laid out anew on the same outline and pins, in $(FAST_DIR)
 
 FAST_DIR := $(BUILD)/fast
+FAST_FUNC_SDC := constraints/fast_func.sdc
 include tools/fast_synth.mk
 
 fast_make = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) FLOW_VARIANT=fast \
@@ -51,3 +52,13 @@ fast-integration-figures:
 ifeq ($(FAST_HANDOFF_NESTED),)
 handoff: fast-handoff
 endif
+
+# Liberty table ranges on the signed-off layout. Loads below a table's
+# smallest index are listed without failing, because ASAP7's smallest
+# load index lies above the input of one small gate.
+.PHONY: fast-table-range
+fast-table-range:
+	$(MAKE) --no-print-directory table-range TABLE_RANGE_DB=$(fast_final_dir)/$(DESIGN_NAME).odb \
+	  TABLE_RANGE_SPEF_DIR=$(FAST_DIR)/signoff_full/parasitics TABLE_RANGE_SDC=$(FAST_FUNC_SDC) \
+	  TABLE_RANGE_MACROS='$(FAST_DIR)/macros/fakeregfile_32x46.lib $(FAST_DIR)/macros/fakeregfile_64x64.lib' \
+	  TABLE_RANGE_DIR=$(FAST_DIR)/table_range TABLE_RANGE_OPTIONS=--allow-below
