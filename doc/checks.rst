@@ -80,6 +80,10 @@ Release 1.2 gets the same checks and the floorplan and scan check
 behind clock gates count in the skew and insertion figures, and the scan
 checks follow a gated clock back through its gate to the port.
 
+Release 1.3 gets the same checks and the floorplan and scan check
+(``make fast-checks``, results in ``build/fast/checks``), with the flow SDC
+of its grade.
+
 Checks of the ECO and the release
 ---------------------------------
 
@@ -127,6 +131,17 @@ Checks of the ECO and the release
      - release 1.2's gated netlist against the patched RTL, clock gates read
        as enables
      - ``power-equiv-bad``: the write-data gate held open
+   * - ``fast-equiv``
+     - release 1.3's gated netlist, synthesized at 1.2 GHz, against the
+       patched RTL, clock gates read as enables
+     - ``fast-equiv-bad``: the write-data gate held open
+   * - ``table-range`` (``fast-table-range`` on release 1.3)
+     - every timing arc's input slew and output load against the index range
+       of its Liberty tables, at SS, TT and FF, with sign-off's parasitics;
+       ``--allow-below`` lists loads and slews under the smallest index
+       without failing
+     - ``table-range-bad``: 500 fF more on the net of a full adder's output
+       (``tests/cases/table_range_bad.awk``), reported above the load range
    * - ``power-lef-compare``
      - release 1.2's abstract against release 1.1's: outline, pins, layers
        and shapes

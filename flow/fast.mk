@@ -62,3 +62,8 @@ fast-table-range:
 	  TABLE_RANGE_SPEF_DIR=$(FAST_DIR)/signoff_full/parasitics TABLE_RANGE_SDC=$(FAST_FUNC_SDC) \
 	  TABLE_RANGE_MACROS='$(FAST_DIR)/macros/fakeregfile_32x46.lib $(FAST_DIR)/macros/fakeregfile_64x64.lib' \
 	  TABLE_RANGE_DIR=$(FAST_DIR)/table_range TABLE_RANGE_OPTIONS=--allow-below
+
+# layout and clock-tree pictures of release 1.3
+.PHONY: fast-layout-picture
+fast-layout-picture:
+	$(fast_make) layout-picture LAYOUT_PICTURE=doc/layout_fast.png CLOCK_PICTURE=doc/clock_trees_fast.png

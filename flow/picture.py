@@ -384,12 +384,34 @@ def clock_picture(design, masters, width, stem):
     sink_colours = [lighten(colour, 0.5) for _, colour in CLOCKS]
     colours = [EMPTY, "#f0f0f0", "#d4d4d4"] + sink_colours
 
-    sink_clock = {}
+    # Nets behind clock gates carry no clock's name, so each clock is
+    # followed through the buffers and gates it drives.
+    output_net = {}
     for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin in ("Y", "GCLK"):
+                output_net[inst] = net
+    net_clock = {}
+    pending = []
+    for net in design["nets"]:
         clock = clock_of(net)
         if clock is not None:
-            for inst, _ in pins:
-                sink_clock[inst] = clock_index[clock]
+            net_clock[net] = clock_index[clock]
+            pending.append(net)
+    while pending:
+        net = pending.pop()
+        for inst, pin in design["nets"][net]:
+            if pin in ("A", "CLK") and inst.startswith(("clkbuf", "clockgate")) and inst in output_net:
+                following = output_net[inst]
+                if following not in net_clock:
+                    net_clock[following] = net_clock[net]
+                    pending.append(following)
+
+    sink_clock = {}
+    for net, clock in net_clock.items():
+        for inst, pin in design["nets"][net]:
+            if inst not in sink_clock or pin not in ("Y", "GCLK"):
+                sink_clock[inst] = clock
 
     boxes = []
     macros = []

@@ -1,6 +1,6 @@
 include = "signoff/bagan_jc.limits.toml"
 name = "bagan_jc-fast"
-design = "eco/terr_invert/design.json"
+design = "flow/fast/design.json"
 
 # clk_cfg is divided 2:1 from clk_core in the chip clock unit
 related_clocks = [["clk_core", "clk_cfg"]]
