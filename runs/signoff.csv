@@ -15,6 +15,25 @@ bagan_jc,setup_slack_ns,0.011564
 bagan_jc,synth_cells,41084
 bagan_jc,timed_endpoints,36023
 bagan_jc,wire_length_um,233560
+bagan_jc-fast,bench_ck_latency_cycles,25
+bagan_jc-fast,bench_jitter_removed_db,9.15
+bagan_jc-fast,bench_polarity_jitter_removed_db,9.68
+bagan_jc-fast,bench_samples_per_cycle,16
+bagan_jc-fast,bench_terr_invert_freeze_latency_cycles,-1
+bagan_jc-fast,bench_terr_invert_latency_cycles,0
+bagan_jc-fast,cell_area_um2,6862.72
+bagan_jc-fast,core_area_um2,14637.4
+bagan_jc-fast,die_area_um2,15764.6
+bagan_jc-fast,excepted_endpoints,298
+bagan_jc-fast,exceptions,11
+bagan_jc-fast,hold_slack_ns,0.010435
+bagan_jc-fast,max_delays_ns,0.5
+bagan_jc-fast,period_ns,0.83333
+bagan_jc-fast,power_mw,59.5474
+bagan_jc-fast,setup_slack_ns,0.00293
+bagan_jc-fast,synth_cells,40754
+bagan_jc-fast,timed_endpoints,36147
+bagan_jc-fast,wire_length_um,239565
 bagan_jc-power,bench_ck_latency_cycles,25
 bagan_jc-power,bench_jitter_removed_db,9.15
 bagan_jc-power,bench_polarity_jitter_removed_db,9.68
