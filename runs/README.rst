@@ -193,3 +193,26 @@ short record beside this table.
      - 0
      - 45,865
      - 6,749
+   * - :doc:`r18_release_1_2_run`
+     - 808785d
+     - release 1.2's release run: ``make signoff`` from a clean checkout and
+       ``--release`` for three configurations, all PASS; DRC seeds 1 to 34
+       on release 1.2 (149 of 162 windows)
+     - +14.3 (sign-off)
+     - 0
+     - +7.9 FF (sign-off)
+     - 0
+     - 0
+     - 45,865
+     - 6,749
+   * - :doc:`r19_release_1_3_layout`
+     - 2efb52c
+     - release 1.3 at 833.33 ps: analysis, three attempts, whole sign-off
+       PASS, recorded
+     - +2.9 (sign-off, 833.33 ps)
+     - 0
+     - +10.4 FF (sign-off)
+     - 0
+     - 0
+     - 47,643
+     - 6,863
