@@ -216,3 +216,14 @@ short record beside this table.
      - 0
      - 47,643
      - 6,863
+   * - :doc:`r20_release_1_3`
+     - 2efb52c
+     - release 1.3's release run: ``make signoff`` from a clean checkout and
+       ``--release`` for four configurations, all PASS
+     - +2.9 (sign-off, 833.33 ps)
+     - 0
+     - +10.4 FF (sign-off)
+     - 0
+     - 0
+     - 47,643
+     - 6,863
