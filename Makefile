@@ -25,7 +25,7 @@ floorplan_vars  = PNR_RUN DESIGN_NAME PLATFORM_DIR ASAP7_USE_VT MACRO_LIB_FILES 
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_SITE \
                   DIE_AREA CORE_AREA PIN_PLACEMENT FLOORPLAN_MAX_UTILIZATION CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO \
                   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH EB_STAGGER DB_CHANNEL DB_POSITION \
-                  TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V SCAN_FLOP_SWAP
+                  TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V SCAN_FLOP_SWAP FARROW_REGIONS FARROW_REGION_WEST FARROW_REGION_LOGIC
 floorplan_after =
 
 pdn_files = $(sdc_files) flow/setup.tcl flow/pdn.tcl
@@ -36,9 +36,10 @@ scan_files = $(sdc_files) flow/setup.tcl flow/scan_swap.tcl
 scan_vars  = SCAN_FLOP_SWAP
 scan_after = pdn
 
-place_files = $(sdc_files) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl
+place_files = $(sdc_files) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/spare_cells.tcl
 place_vars  = SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-              SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN
+              SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN SPARE_COLUMNS SPARE_ROWS SPARE_GROUP_SIZE \
+              SPARE_PREFIX SPARE_CLOCK SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HIGH_PINS SPARE_TIE_LOAD
 place_after = scan
 
 ir_files = flow/setup.tcl flow/ir.tcl
@@ -52,7 +53,7 @@ late_files = $(sdc_files) flow/setup.tcl flow/corners.tcl
 cts_files = $(late_files) flow/cts.tcl $(wildcard tools/pnr_cts.tcl)
 cts_vars  = CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
             CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR CTS_BALANCE CTS_BALANCE_BUF CTS_MACRO_LEAF_BUF \
-            SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+            SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SPARE_PREFIX
 cts_after = place
 
 groute_files = $(late_files) flow/route.tcl $(wildcard tools/pnr_groute.tcl)
@@ -162,7 +163,7 @@ final: $(final_dir)/$(DESIGN_NAME).gds
 lef_args = $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
 check-floorplan: $(BUILD)/place/placed.odb
-	python3 scripts/check_floorplan $(lef_args) $(BUILD)/place/placed.def
+	python3 scripts/check_floorplan $(lef_args) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) $(BUILD)/place/placed.def
 
 # The check must reject a placed layout with planted faults, each in its
 # own group, and settings that miss the targets.
@@ -207,9 +208,10 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 
 
 # Whole sign-off from the sources: release 1.0, the ECO on its routed
-# database (release 1.1), the gated layout (release 1.2) and its 1.2 GHz
-# grade (release 1.3), the own checks on the four layouts, the gated
-# netlists' equivalence, and the four configurations. The steps run one after the other, never beside each
+# database (release 1.1), the gated layout (release 1.2), its 1.2 GHz
+# grade (release 1.3) and that grade with spare cells (release 1.4), the own
+# checks on the five layouts, the netlists' equivalence, and the five
+# configurations. The steps run one after the other, never beside each
 # other or beside a seeded DRC run, with pinned thread counts, so that the
 # machine's memory bounds no step. Each step prints its wall time and the
 # largest resident size of any one of its processes.
@@ -225,17 +227,22 @@ signoff:
 	$(call signoff_step,release-1.1-layout,$(MAKE) --no-print-directory eco-layout eco-synth-patch)
 	$(call signoff_step,release-1.2-layout,$(MAKE) --no-print-directory power-layout)
 	$(call signoff_step,release-1.3-layout,$(MAKE) --no-print-directory fast-layout)
+	$(call signoff_step,release-1.4-layout,$(MAKE) --no-print-directory spare-layout)
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
 	$(call signoff_step,power-checks,$(MAKE) --no-print-directory power-checks)
 	$(call signoff_step,power-equiv,$(MAKE) --no-print-directory power-equiv power-equiv-bad)
 	$(call signoff_step,fast-checks,$(MAKE) --no-print-directory fast-checks)
 	$(call signoff_step,fast-equiv,$(MAKE) --no-print-directory fast-equiv fast-equiv-bad)
+	$(call signoff_step,spare-checks,$(MAKE) --no-print-directory spare-checks)
+	$(call signoff_step,spare-equiv,$(MAKE) --no-print-directory spare-equiv spare-equiv-bad)
 	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
 	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_ECO_THREADS) --out $(ECO_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.2,signoff run signoff/$(DESIGN_NAME)-power.toml -j $(SIGNOFF_THREADS) --out $(POWER_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.3,signoff run signoff/$(DESIGN_NAME)-fast.toml -j $(SIGNOFF_THREADS) --out $(FAST_DIR)/signoff_full)
+	$(call signoff_step,signoff-1.4,signoff run signoff/$(DESIGN_NAME)-spare.toml -j $(SIGNOFF_THREADS) --out $(SPARE_DIR)/signoff_full)
 	$(call signoff_step,fast-table-range,$(MAKE) --no-print-directory fast-table-range)
+	$(call signoff_step,spare-table-range,$(MAKE) --no-print-directory spare-table-range)
 
 # The DRC deck runs on a draw of the die's windows. These runs draw others,
 # each with a seed and a folder of its own, and the script lists which
@@ -310,3 +317,4 @@ include tools/eco_equiv.mk
 # release 1.2: clock gating and power recovery
 include flow/power.mk
 include flow/fast.mk
+include flow/spare.mk

@@ -154,6 +154,15 @@ while {1} {
 
 report_corners cts_tree
 
+# spare flip-flops, kept once on their tree
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # repair with propagated clocks
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)

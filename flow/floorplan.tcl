@@ -253,4 +253,69 @@ if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
   place_pins -hor_layers $pin_h -ver_layers $pin_v -corner_avoidance 2.0 {*}$exclusions
 }
 
+# Farrow regions
+# Each lane's Farrow registers are held between its delay buffer and its
+# out_* pins, in the band of core height that the lane's east pins take.
+# The placer keeps every other cell out of a region, inclusive or not, so a
+# region's area is lost to the rest of the core and must stay small. The
+# scan swap puts each rebuilt register back into its group.
+if {[info exists ::env(FARROW_REGIONS)] && $::env(FARROW_REGIONS)} {
+  set region_x0 [expr {$core_x0 + $::env(FARROW_REGION_WEST) * $core_width}]
+  set farrow_bands {xi 0.75 1.00 xq 0.55 0.75 yi 0.25 0.45 yq 0.00 0.25}
+  foreach {lane low high} $farrow_bands {
+    set region [odb::dbRegion_create $block farrow_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] \
+      [expr {round(($core_y0 + $low * $core_height) * $dbu)}] \
+      [expr {round($core_x1 * $dbu)}] [expr {round(($core_y0 + $high * $core_height) * $dbu)}]
+    set group [odb::dbGroup_create $region farrow_$lane]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match "u_farrow_$lane.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "floorplan: no cells of u_farrow_$lane for its region"
+    }
+
+    # With FARROW_REGION_LOGIC at 1, the logic behind the registers' D pins
+    # joins them, up to the next register.
+    if {$::env(FARROW_REGION_LOGIC)} {
+      set nets {}
+      foreach inst [$group getInsts] {
+        set iterm [$inst findITerm D]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      set seen [dict create]
+      for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        if {[dict exists $seen $net] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        dict set seen $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} {
+          continue
+        }
+        $group addInst $inst
+        incr members
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+    puts "floorplan: region farrow_$lane holds $members cells"
+  }
+}
+
 save_stage floorplan

@@ -23,6 +23,8 @@ OTHER = ("other cells", "#a9a9a9")
 FILL = ("fill, taps", "#e2e2e2")
 EMPTY = "#ffffff"
 MACRO_FILL = "#f7f7f2"
+SPARE = ("spare group", "#000000")
+SPARE_GROUP = re.compile(r"^(SPARE_g\d+_\d+)_")
 
 CLOCKS = [
     ("clk_core", "#d62728"),
@@ -342,8 +344,13 @@ def floorplan_picture(design, masters, unit, width, stem):
     colours = [EMPTY, FILL[1], OTHER[1]] + [colour for _, colour, _ in UNITS]
     boxes = []
     macros = []
+    spares = {}
     for name, cell in design["cells"].items():
         box = cell_box(cell, masters)
+        spare = SPARE_GROUP.match(name)
+        if spare:
+            group = spares.setdefault(spare.group(1), list(box))
+            group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
         if cell[0].startswith("fakeregfile"):
             macros.append((name, box))
         elif FILL_MASTERS.match(cell[0]):
@@ -360,6 +367,8 @@ def floorplan_picture(design, masters, unit, width, stem):
         middle_x = (canvas.x(box[0]) + canvas.x(box[2])) / 2
         middle_y = (canvas.y(box[1]) + canvas.y(box[3])) / 2
         canvas.label(middle_x + 4, middle_y, macro_name(name), 11, anchor="middle", angle=-90)
+    for box in spares.values():
+        canvas.rectangle(box, SPARE[1], "none", 1.5)
 
     groups = ["rx_xi", "rx_xq", "rx_ck", "rx_yi", "rx_yq", "out_xi", "out_xq", "out_yi", "out_yq", "terr",
               "AXI4-Lite"]
@@ -369,6 +378,8 @@ def floorplan_picture(design, masters, unit, width, stem):
 
     entries = [(text, colour, None) for text, colour, _ in UNITS]
     entries += [(OTHER[0], OTHER[1], None), (FILL[0], FILL[1], "#b0b0b0"), ("macro", MACRO_FILL, "black")]
+    if spares:
+        entries.append((SPARE[0], "none", SPARE[1]))
     canvas.legend(entries, canvas.top + canvas.die_height + 26, 4, column_width=157)
     canvas.save(image, stem)
 

@@ -30,6 +30,11 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+# Spare cells go in once the function's cells have their places.
+if {$::env(SPARE_COLUMNS) > 0} {
+  source flow/spare_cells.tcl
+}
+
 # Repair also builds the buffer tree of scan_en, which the layout
 # constraints leave free for that reason.
 estimate_parasitics -placement

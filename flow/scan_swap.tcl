@@ -38,8 +38,12 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   $scan_inst rename $name
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   incr swapped
 }
 

@@ -43,6 +43,7 @@ export DB_CHANNEL       = 10.0
 export DB_POSITION      = 0.33
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE = 25
+include flow/farrow/settings.mk
 export IO_PLACER_H      = M4
 export IO_PLACER_V      = M5
 
@@ -67,6 +68,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SLEW_MARGIN      = 10
 export CAP_MARGIN       = 10
 export SETUP_SLACK_MARGIN = 0
+# Spare cell groups for metal-only changes, SPARE_COLUMNS by SPARE_ROWS over
+# the core; 0 columns leaves them out.
+export SPARE_COLUMNS    = 0
+export SPARE_ROWS       = 0
 
 # IR estimate on the floorplan grid, typical corner
 export IR_LOGIC_POWER_MW = 20.0

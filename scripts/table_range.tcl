@@ -41,11 +41,13 @@ foreach instance [get_cells -hierarchical *] {
       continue
     }
     set direction [get_property $pin direction]
+    # An open pin (a spare cell's output) can come back as an object
+    # without a name, which counts as no net.
     set net [get_nets -quiet -of_objects $pin]
     set net_name ""
     set load ""
-    if {$net ne ""} {
-      set net_name [get_full_name $net]
+    if {$net ne "" && ![catch {get_full_name $net} name]} {
+      set net_name $name
       if {$direction ne "input"} {
         set load [format %.4f [get_property $net capacitance]]
       }
