@@ -14,7 +14,7 @@ PLACE_DB      ?= $(BUILD)/place/placed.odb
 CHECKS = check-scan-shift check-reset-x check-gray check-clock-tree check-cells check-place
 CHECKS_BAD = $(addsuffix -bad,$(CHECKS))
 
-.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD) check-spares check-spares-bad
 
 checks checks-bad:
 	@passed=0; failed=0; \
@@ -46,7 +46,7 @@ check-scan-shift:
 	test -f $(CHECK_NETLIST) || { echo "no netlist $(CHECK_NETLIST)"; exit 1; }
 	rm -rf $(scan_dir) && mkdir -p $(scan_dir)
 	python3 scripts/scan_chains.py prepare --netlist $(CHECK_NETLIST) --chains "$(SCAN_CHAINS)" \
-	  --models $(scan_models) --out $(scan_dir)
+	  --spare-prefix "$(SPARE_PREFIX)" --models $(scan_models) --out $(scan_dir)
 	printf '%s\n' $(scan_models) $(scan_dir)/cells_vt.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v \
 	  $(CHECK_NETLIST) $(scan_dir)/scan_chains_pkg.sv scripts/scan_shift_tb.sv > $(scan_dir)/sim.f
 	$(call SIM_NETLIST_RUN,$(scan_dir)/sim.f,scan_shift_tb) > $(scan_dir)/sim.log 2>&1 || \
@@ -145,3 +145,24 @@ check-place-bad: $(PLACE_DB)
 	for group in sdc endpoints placement macros supply; do \
 	  grep -q "^$$group .*FAIL" $(CHECK_DIR)/bad/place.txt || { echo "fault in $$group was not caught"; exit 1; }; \
 	done
+
+# Spare cell groups, on layouts that have them (release 1.4 on). The faults
+# are planted in the session itself, after the database is read.
+SPARE_MAX_DISTANCE ?= 25
+spares_dir = $(CHECK_DIR)/spares
+
+check-spares:
+	test -f $(CHECK_DB) || { echo "no database $(CHECK_DB)"; exit 1; }
+	mkdir -p $(spares_dir)
+	STAGE_INPUT=$(CHECK_DB) STAGE_DIR=$(spares_dir) SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) \
+	  SPARE_CHECK_FAULT=$(SPARE_CHECK_FAULT) $(CHECK_RUN) scripts/check_spares.tcl 2>&1 | tee $(spares_dir)/spares.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-spares-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_CHECK_FAULT=tests/cases/spares_bad_group.tcl \
+	  spares_dir=$(CHECK_DIR)/bad/spares_group,$(CHECK_DIR)/bad/spares_group.txt,^FAIL group $(SPARE_PREFIX)g2_1 missing)
+	$(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_CHECK_FAULT=tests/cases/spares_bad_input.tcl \
+	  spares_dir=$(CHECK_DIR)/bad/spares_input,$(CHECK_DIR)/bad/spares_input.txt,^FAIL input $(SPARE_PREFIX)g5_2_NAND2x1_6/B floating)
+	$(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_CHECK_FAULT=tests/cases/spares_bad_clock.tcl \
+	  spares_dir=$(CHECK_DIR)/bad/spares_clock,$(CHECK_DIR)/bad/spares_clock.txt,^FAIL clock $(SPARE_PREFIX)g3_1_DFFHQNx1_22/CLK floating)
