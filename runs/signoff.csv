@@ -53,6 +53,25 @@ bagan_jc-power,setup_slack_ns,0.014277
 bagan_jc-power,synth_cells,39915
 bagan_jc-power,timed_endpoints,36147
 bagan_jc-power,wire_length_um,230839
+bagan_jc-spare,bench_ck_latency_cycles,25
+bagan_jc-spare,bench_jitter_removed_db,9.15
+bagan_jc-spare,bench_polarity_jitter_removed_db,9.68
+bagan_jc-spare,bench_samples_per_cycle,16
+bagan_jc-spare,bench_terr_invert_freeze_latency_cycles,-1
+bagan_jc-spare,bench_terr_invert_latency_cycles,0
+bagan_jc-spare,cell_area_um2,6933.05
+bagan_jc-spare,core_area_um2,14637.4
+bagan_jc-spare,die_area_um2,15764.6
+bagan_jc-spare,excepted_endpoints,298
+bagan_jc-spare,exceptions,11
+bagan_jc-spare,hold_slack_ns,0.011028
+bagan_jc-spare,max_delays_ns,0.5
+bagan_jc-spare,period_ns,0.83333
+bagan_jc-spare,power_mw,59.5965
+bagan_jc-spare,setup_slack_ns,0.009876
+bagan_jc-spare,synth_cells,40754
+bagan_jc-spare,timed_endpoints,36147
+bagan_jc-spare,wire_length_um,239502
 bagan_jc-terr_invert,bench_ck_latency_cycles,25
 bagan_jc-terr_invert,bench_jitter_removed_db,9.15
 bagan_jc-terr_invert,bench_polarity_jitter_removed_db,9.68
