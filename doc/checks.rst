@@ -84,6 +84,15 @@ Release 1.3 gets the same checks and the floorplan and scan check
 (``make fast-checks``, results in ``build/fast/checks``), with the flow SDC
 of its grade.
 
+Release 1.4 gets the same checks, the floorplan and scan check and the
+spare check (``make spare-checks``, results in ``build/spare/checks``). Its
+spare flip-flops (instance names ``SPARE_*``) are on no scan chain by
+design, so the scan-shift check and the floorplan and scan check excuse
+them by that prefix alone and print their count (96 and 64, the second
+counting the plain flip-flops only). The clock-tree check counts them as
+sinks of ``clk_core``, which they are. The four-state reset check runs on
+the RTL, which has no spares. Nothing else is excused.
+
 Checks of the ECO and the release
 ---------------------------------
 
@@ -142,6 +151,26 @@ Checks of the ECO and the release
        without failing
      - ``table-range-bad``: 500 fF more on the net of a full adder's output
        (``tests/cases/table_range_bad.awk``), reported above the load range
+   * - ``check-spares`` (in ``spare-checks``)
+     - release 1.4's spare groups on the routed layout: each group's kinds
+       and counts, every function cell within ``SPARE_MAX_DISTANCE``
+       (25 um) of a spare of each kind, data inputs on the group's own tie
+       cells (at most 12 loads each), outputs open, flip-flops clocked by
+       ``clk_core`` alone and off the scan nets, dont_touch
+     - ``check-spares-bad``: group ``SPARE_g2_1`` removed, input
+       ``SPARE_g5_2_NAND2x1_6/B`` left floating, and flip-flop
+       ``SPARE_g3_1_DFFHQNx1_22`` taken off its clock, each planted in the
+       check's own session and each reported
+   * - ``spare-equiv``
+     - release 1.4's routed netlist, spares, fill and scan included, against
+       the patched RTL, clock gates read as enables
+     - ``spare-equiv-bad``: the write-data gate held open in the routed
+       netlist (``tests/cases/spare_equiv_bad.sed``)
+   * - ``spare-budget``, ``spare-register-sinks``, ``farrow-trial``
+     - reports, not checks: setup slack where a metal-only change would land,
+       where the registers of release 1.3's worst path and their sinks sit,
+       and the Farrow regions laid out beside release 1.3
+     - each stops on a group, register or bus that it does not find
    * - ``power-lef-compare``
      - release 1.2's abstract against release 1.1's: outline, pins, layers
        and shapes

@@ -12,6 +12,21 @@ north and south edges, and ``yq`` further east on the south edge. The output pat
 outline, the macros and the pins are those of the netlist of commit d25258a
 (run r07), and are now frozen.
 
+Placement regions can hold each lane's Farrow stage between its delay
+buffer and its ``out_*`` pins (``FARROW_REGIONS``, a region from a share of
+the core width to the east edge, in the band of the lane's pins). We tried
+them on release 1.3's netlist (run r21, ``make farrow-trial``) and left
+them off. With the registers and their input logic in regions from 0.84 of
+the width, the ``out_*`` buses got two to three times shorter and the
+output paths gained up to 135 ps, but the delay buffers' read data then
+runs about 100 um east, the delayed-data buses grew four to eight times and
+the wire by 4 %, and the worst path (``clk_cfg`` to ``clk_core``, not a
+Farrow path) lost 0.7 ps at the clock tree. The placer also keeps every
+other cell out of a region, the ``scan_en`` buffers included, so the area
+of the regions is lost to the rest of the core. The output paths keep over
+140 ps without the regions, so they have nothing to gain that the block
+needs.
+
 Outline
 -------
 
@@ -154,6 +169,17 @@ The static drop is judged from bump sites on a 40 um pitch per rail, VSS
 offset by half a pitch. The floorplan-stage estimate of r03 gives 1.5 % on
 VDD and 1.8 % on VSS against the 3 % limit; it rests on the macros' typical
 powers and an even spread of logic power, so it is an estimate.
+
+Spare cells
+-----------
+
+Release 1.4 adds 32 groups of spare cells on a grid of 8 columns by 4 rows
+over the core (Spare cells section of ``doc/plan.rst``). The grid is
+derived from the core area, and a point that falls on a macro, its halo or
+a channel blockage moves to the nearest free point. Two points fall on the
+west delay buffers (``u_delay_xi`` and ``u_delay_yi``), and their groups
+sit about 15 um west of them, beside the macros' halos. The groups are the black outlines of
+``doc/layout_spare.png``.
 
 Scan
 ----

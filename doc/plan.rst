@@ -1115,3 +1115,197 @@ The static drop follows the current, 2.26 % on VDD in run r16, so about
 them scaled. All of these are estimates, on the register files' typical
 views, and the cells that close timing at 1.2 GHz add power that the
 scaling leaves out.
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3's netlist laid out again with groups of spare
+cells, so that a small functional change after tape-out can be made in the
+metal layers alone. The spares are counted apart from the function's cells
+everywhere, and every spare instance and spare net is named ``SPARE_``
+followed by its group (``SPARE_g3_1_XOR2x1_17`` is an XOR in column 3,
+row 1 of the grid).
+
+Changes to be covered
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change must be able to make each of the following, with the
+cells of the groups around the point of change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells it takes
+   * - a register-field bit with its write enable and read-back
+       (``jc_regs``, on ``clk_cfg``)
+     - one plain flip-flop, an AO22 for the write enable (the present value
+       or the write data) with an inverter for the enable's complement, an
+       AND2 for the synchronous reset, a NAND2 or NOR2 to decode the new
+       address from the existing decode terms, and an AND2 and an OR2 to
+       gate the bit into the read-data OR tree
+   * - a sticky status bit with set and clear
+     - one plain flip-flop, an OR2 (set or held), an AND2 with an inverter
+       for the clear, an AND2 for the reset, and the read-back AND2 and
+       OR2
+   * - a polarity inversion on one lane's 8- or 16-bit bus
+     - one XOR2 a bit with a control bit from a new register field, or one
+       inverter a bit for a fixed inversion, and a buffer or two to fan the
+       control bit out
+   * - a 2:1 select on a 4-bit field
+     - one AO22 a bit and one inverter for the select's complement (ASAP7
+       has no 2:1 multiplexer cell)
+   * - a change in a reset chain or a converter-reset flag
+     - one flip-flop with asynchronous set and clear
+
+The design's registers come in two reset styles, and the spares carry
+both: plain D flip-flops with the synchronous reset in their logic (every
+register outside the reset chains, swapped to scan flip-flops after the
+floorplan), and flip-flops with asynchronous set and clear (the first two
+stages of each reset chain and converter-reset flag).
+
+One group
+~~~~~~~~~
+
+A group covers a register bit and a status bit together, or a 4-bit select,
+and a quarter of a 16-bit inversion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - inverter
+     - INVx2
+     - 4
+   * - buffer
+     - BUFx2
+     - 2
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - AND2, OR2
+     - AND2x2, OR2x2
+     - 2 each
+   * - XOR2
+     - XOR2x1
+     - 4
+   * - AND-OR (2:1 select)
+     - AO22x1
+     - 2
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 1 each
+   * - plain flip-flop
+     - DFFHQNx1
+     - 2
+   * - flip-flop with asynchronous set and clear
+     - DFFASRHQNx1
+     - 1
+   * - tie cells
+     - TIELOx1, TIEHIx1
+     - 4 and 1
+
+All are RVT, since a spare carries no timing until a change uses it, and a
+change that needs a faster cell can only come from the same footprint. The
+25 logic cells and 5 tie cells of a group take 3.46 um2 and 12.8 um of row.
+A 16-bit inversion takes the XORs of the four nearest groups, and a change
+that needs more of one kind draws on the next group.
+
+Spacing
+~~~~~~~
+
+A spare adds wire to the path it joins: the net from the old driver now
+runs to the spare, and the spare's output runs on to the old load, so a
+spare at a distance D adds about 2D of wire. The group's x1 gates at SS
+slow by about 6.4 ps per fF of load (XOR2x1, 20 to 40 ps of input slew),
+and the router's wires hold 0.15 to 0.19 fF/um on M2 to M4, so each micron
+of that wire costs about 1.1 ps on a driver of x1 strength. The wire's own
+RC is small beside that (36 ohm/um on M3, so about 1 ps on 20 um and
+4.5 ps on 40 um). With D of
+25 um a change therefore costs the spare's own delay (30 to 45 ps for these
+cells at SS) and up to 55 ps of wire, about 100 ps in all.
+
+We measured that slack on the release 1.4 layout with sign-off's SS
+parasitics of run r22, worst path into each register's data pin
+(``make spare-budget``, the router's timer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - endpoints
+     - worst slack (ps)
+     - below 100 ps
+   * - configuration (``u_regs``)
+     - 257
+     - +50.9
+     - 9
+   * - status (``u_status``)
+     - 77
+     - +140.8
+     - 0
+   * - Farrow output registers (``out_*``)
+     - 164
+     - +193.2
+     - 0
+   * - all others
+     - 6,381
+     - +9.8
+     - 1,698
+
+The status registers and the output registers, which a status bit and a
+bus inversion touch, have more than 100 ps in hand. So do the paths that a
+new register field adds from the AXI write registers to the new bit, which
+run on ``clk_cfg`` at 1,666.66 ps. The field's read-back is the tight case:
+it joins the read multiplexer in front of ``u_regs.rdata_q``, and the nine
+configuration endpoints below 100 ps are bits of that register (50.9 to
+97.9 ps, six from the read address and three from tap registers of the
+core). A read-back must therefore take a spare close to the read-data
+register and enter the OR tree at its last stage, or take a bit whose
+multiplexer path has the room. A change inside the core datapath at
+833.33 ps fits on the three quarters of its endpoints that keep 100 ps,
+and elsewhere it must take a nearer spare or a pipeline register of its
+own.
+
+So the groups sit on a grid of 8 columns and 4 rows over the core, one
+group at the centre of each 21.38 by 21.40 um cell of the grid, which
+leaves every point of the grid within 21.4 um (Manhattan) of a group. A
+grid point that falls on a macro, its halo or a channel blockage moves to
+the nearest free point, with 2 um of free rows around it (two points do).
+The rule that the check holds is that every function cell of the layout
+lies within 25 um of a spare of each kind, measured between cell centres.
+The 32 groups hold 800 spare cells and 160 tie cells, 110.6 um2 or 1.3 %
+of the cell area.
+
+Insertion and ties
+~~~~~~~~~~~~~~~~~~
+
+The groups are inserted by the placement stage (``flow/spare_cells.tcl``)
+right after timing-driven global placement, before repair and
+legalization, so that the function's cells settle around them and the
+repair sees them as obstacles. The grid is derived from the core area and
+the obstacles are found by query, so no coordinate is typed in. Each
+group's cells start in three rows around its point, and legalization moves
+them a little.
+
+Every data input of a spare is tied, low by a TIELOx1 of its own group
+with at most 12 inputs on each tie cell, and the set and clear of the
+asynchronous flip-flop high by a TIEHIx1, so that it stays inactive. The
+outputs are left open. Spare instances and tie nets are dont_touch, so no
+repair, resizing or threshold swap touches them.
+
+The spare flip-flops are sinks of the ``clk_core`` tree: their clock pins
+join the root net of ``clk_core`` before the tree is built, and the tree
+builder balances them with the other sinks of the core clock. We keep them
+on the tree rather than tie their clock pins, because sign-off accepts no
+register without a clock, and because a change then finds a spare with a
+clock already balanced at its place. They become dont_touch once the tree
+is built (the tree builder does not accept a dont_touch sink). The 96
+spare clock pins cost a little clock power. A change that needs a
+``clk_cfg`` flip-flop moves the spare's clock pin from its ``clk_core``
+leaf net to the nearest ``clk_cfg`` leaf net (the ``clk_cfg`` tree sits
+with the registers under the north pins), which is a change of metal only,
+and its own sign-off then times the new sink. The spare flip-flops are
+never stitched into a scan chain, and their data inputs stay tied.
