@@ -227,3 +227,36 @@ short record beside this table.
      - 0
      - 47,643
      - 6,863
+   * - :doc:`r21_spare_cells`
+     - 864d5a3
+     - release 1.4: spare groups after global placement, the open clock
+       pins of the first layout, the Farrow regions tried and left off
+     - +4.6 (router, 833.33 ps)
+     - 0
+     - +10.5 FF (router)
+     - 0
+     - 0
+     - 47,207 and 960 spare
+     - 6,933
+   * - :doc:`r22_release_1_4_layout`
+     - 0b61a2d
+     - release 1.4's whole sign-off PASS with ``[frozen]`` on release 1.3,
+       recorded; own checks, equivalence, hand-off, DRC windows
+     - +9.9 (sign-off, 833.33 ps)
+     - 0
+     - +11.0 FF (sign-off)
+     - 0
+     - 0
+     - 47,207 and 960 spare
+     - 6,933
+   * - :doc:`r23_release_1_4`
+     - 0b61a2d
+     - release 1.4's release run: ``make signoff`` from a clean checkout and
+       ``--release`` for five configurations, all PASS
+     - +9.9 (sign-off, 833.33 ps)
+     - 0
+     - +11.0 FF (sign-off)
+     - 0
+     - 0
+     - 47,207 and 960 spare
+     - 6,933
