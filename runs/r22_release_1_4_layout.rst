@@ -144,7 +144,7 @@ own draw they checked 149 of the 162 windows:
 
 All but one of the 13 hold no row cells: they lie over the register files
 or in the row-less channels beside them. Window 17,8, the north-east
-corner with 2,015 cells (the ``xi`` filter and output registers), was
+corner with 2,015 cells, was
 drawn by no run. Window 4,5, which no seed drew on release 1.2, was drawn
 on this layout. Seeds 37 to 40 were not run, for lack of time in the
 session, so the rule of drawing every window with row cells or running 40
