@@ -318,3 +318,4 @@ include tools/eco_equiv.mk
 include flow/power.mk
 include flow/fast.mk
 include flow/spare.mk
+include flow/align.mk

@@ -1,0 +1,104 @@
+# Release 1.5: a metal-only change of release 1.4, in $(ALIGN_DIR). The
+# four fields of one CONTROL write act on the LMS in the same core cycle.
+
+ALIGN         := control_align
+ALIGN_DIR     := $(BUILD)/align
+ALIGN_SRC     := $(ALIGN_DIR)/src
+ALIGN_PATCHES := $(sort $(wildcard eco/$(ALIGN)/*.patch))
+
+# patched sources
+# Release 1.1's patches go first, then this change's, on a copy of the
+# released sources. The copy is made again when a patch or a copied file
+# changes its content.
+.PHONY: align-src
+align-src: $(ALIGN_SRC)/rtl/files.f
+
+$(ALIGN_DIR)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ALIGN_PATCHES) $(eco_copied_files) | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(ALIGN_SRC)/rtl/files.f: $(ALIGN_DIR)/src.sha
+	rm -rf $(ALIGN_SRC) && mkdir -p $(ALIGN_SRC)
+	cp -r --parents $(ECO_COPIED) $(ALIGN_SRC)/
+	find $(ALIGN_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for p in $(ECO_PATCHES) $(ALIGN_PATCHES); do patch -d $(ALIGN_SRC) -p1 --no-backup-if-mismatch -s < $$p || exit 1; done
+	sed -i 's|^rtl/|$(ALIGN_SRC)/rtl/|' $@
+
+# reference model and bench on the patched copy
+.PHONY: align-model
+align-model: align-src
+	python3 -m pytest -q -p no:cacheprovider $(ALIGN_SRC)/tests/test_model.py
+
+# layout
+# The change is made by flow/eco_metal.tcl on release 1.4's final database,
+# from the rewiring list, and finished as every layout is. Every step runs
+# with release 1.4's settings and these of flow/align/settings.mk.
+align_make = $(MAKE) --no-print-directory FLOW_VARIANT=align SYNTH_NETLIST=$(FAST_SYNTH_NETLIST) -o $(FAST_SYNTH_NETLIST)
+align_final_dir = $(ALIGN_DIR)/final
+ALIGN_REWIRING ?= eco/$(ALIGN)/rewiring.txt
+
+align/eco_files   = $(late_files) flow/eco_metal.tcl $(ALIGN_REWIRING)
+align/eco_vars    = DRT_END_ITER SPARE_PREFIX ECO_MIN_LAYER ECO_MAX_LAYER ECO_NET_PREFIX
+align/eco_after   = spare/final
+align/final_files = $(late_files) flow/finish.tcl
+align/final_vars  = FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY
+align/final_after = align/eco
+
+$(ALIGN_DIR)/final/inputs.sha: $(ALIGN_DIR)/eco/inputs.sha
+
+$(ALIGN_DIR)/eco/eco.odb: $(ALIGN_DIR)/eco/inputs.sha | $(spare_final_dir)/$(DESIGN_NAME).odb
+	STAGE_DIR=$(@D) STAGE_INPUT=$(spare_final_dir)/$(DESIGN_NAME).odb ECO_REWIRING=$(ALIGN_REWIRING) \
+	  $(PNR_RUN) flow/eco_metal.tcl 2>&1 | tee $(@D)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/route_diff.py $(spare_final_dir)/$(DESIGN_NAME).def $(@D)/eco.def \
+	  --touched $(@D)/reports/touched_nets.txt --nets $(@D)/reports/changed_nets.txt | tee $(@D)/reports/route_diff.txt; \
+	  exit $${PIPESTATUS[0]}
+
+$(align_final_dir)/$(DESIGN_NAME).def: $(ALIGN_DIR)/final/inputs.sha | $(ALIGN_DIR)/eco/eco.odb
+	STAGE_DIR=$(@D) STAGE_INPUT=$(ALIGN_DIR)/eco/eco.odb \
+	  $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(@D)/finish.log; exit $${PIPESTATUS[0]}
+
+$(align_final_dir)/$(DESIGN_NAME).gds: $(align_final_dir)/$(DESIGN_NAME).def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(lef_files),<lef-files>$(realpath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(align_final_dir)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(realpath $<) -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(align_final_dir)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(align_final_dir)/gds.log; exit $${PIPESTATUS[0]}
+
+.PHONY: align-eco align-layout
+align-eco: $(FAST_SYNTH_NETLIST)
+	$(align_make) $(ALIGN_DIR)/eco/eco.odb
+
+align-layout: $(FAST_SYNTH_NETLIST)
+	$(align_make) $(align_final_dir)/$(DESIGN_NAME).gds macro-views
+
+# Slack of the paths through the used spares, setup at SS and hold at FF,
+# with release 1.4's sign-off parasitics and the stage's extraction of the
+# nets that the change touched. A net left with its driver alone has no
+# wire. The trial of another rewiring list runs the
+# stage in a scratch folder: make align-timing ALIGN_DIR=build/align_trial
+# ALIGN_REWIRING=LIST.
+ALIGN_SIGNOFF_SPEF = $(SPARE_DIR)/signoff_full/parasitics
+
+.PHONY: align-timing align-timing-run
+align-timing: $(FAST_SYNTH_NETLIST)
+	$(align_make) $(ALIGN_DIR)/eco/eco.odb macro-views
+	test -f $(ALIGN_SIGNOFF_SPEF)/SS.spef && test -f $(ALIGN_SIGNOFF_SPEF)/FF.spef || \
+	  { echo "no parasitics in $(ALIGN_SIGNOFF_SPEF): run the release 1.4 sign-off first"; exit 1; }
+	awk '$$3 > 1' $(ALIGN_DIR)/eco/reports/touched_nets.txt > $(ALIGN_DIR)/eco/routed_nets.txt
+	python3 scripts/spef_subset.py $(ALIGN_DIR)/eco/eco.spef $(ALIGN_DIR)/eco/routed_nets.txt $(ALIGN_DIR)/eco/touched.spef
+	$(align_make) align-timing-run
+
+align-timing-run:
+	rm -f $(ALIGN_DIR)/timing.txt
+	for run in setup:SS hold:FF; do check=$${run%:*}; corner=$${run#*:}; \
+	  TIMING_CHECK=$$check TIMING_CORNER=$$corner TIMING_SDC=$(FUNC_SDC) STAGE_INPUT=$(ALIGN_DIR)/eco/eco.odb \
+	  TIMING_SPEF=$(ALIGN_SIGNOFF_SPEF)/$$corner.spef TIMING_CHANGE_SPEF=$(ALIGN_DIR)/eco/touched.spef \
+	  TIMING_SPARES=$(ALIGN_DIR)/eco/used_spares.txt MACRO_LIB_FILES='$(macro_views)' \
+	  LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" \
+	    $(PNR_RUN_AT) 2 scripts/align_timing.tcl > $(ALIGN_DIR)/timing_$$corner.log 2>&1 || \
+	    { tail -5 $(ALIGN_DIR)/timing_$$corner.log; exit 1; }; \
+	  grep -E '^(align|block) ' $(ALIGN_DIR)/timing_$$corner.log >> $(ALIGN_DIR)/timing.txt; \
+	done
+	cat $(ALIGN_DIR)/timing.txt

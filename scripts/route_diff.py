@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Wires and vias that differ between two DEFs of one layout, by net and layer."""
+
+import argparse
+import collections
+import hashlib
+import re
+import sys
+
+
+def sections(path):
+    """Routing elements of each regular net, and a digest of the special nets."""
+    nets = {}
+    special = hashlib.sha256()
+    section = None
+    name = None
+    with open(path) as file:
+        for line in file:
+            stripped = line.strip()
+            if stripped.startswith("SPECIALNETS"):
+                section = "special"
+                continue
+            if stripped.startswith("NETS"):
+                section = "nets"
+                continue
+            if stripped.startswith("END SPECIALNETS") or stripped.startswith("END NETS"):
+                section = None
+                continue
+            if section == "special":
+                special.update(stripped.encode())
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    name = stripped.split()[1]
+                    nets[name] = []
+                    stripped = stripped[stripped.find(")"):] if "+ ROUTED" in stripped else ""
+                for part in re.split(r"\+ ROUTED|\+ FIXED|\bNEW\b", stripped):
+                    part = part.strip().rstrip(";").strip()
+                    if re.match(r"^[A-Za-z]+\d*\s*\(", part):
+                        nets[name].append(normalise(part))
+    if not nets:
+        sys.exit(f"route diff: no NETS section in {path}")
+    return nets, special.hexdigest()
+
+
+def normalise(element):
+    """Expand the DEF's '*' (same coordinate as before) so equal wires compare equal."""
+    fields = element.split()
+    layer = fields[0]
+    points = re.findall(r"\(([^)]*)\)", element)
+    last = None
+    expanded = []
+    for point in points:
+        values = point.split()
+        if last is not None:
+            values = [last[i] if value == "*" else value for i, value in enumerate(values[:2])] + values[2:]
+        expanded.append(" ".join(values))
+        last = values
+    rest = re.sub(r"\([^)]*\)", "", element).split()[1:]
+    return (layer, tuple(expanded), tuple(rest))
+
+
+def layers_of(element):
+    layer, points, rest = element
+    via = [word for word in rest if word.upper().startswith("VIA") or re.match(r"^V\d", word)]
+    if via and len(points) == 1 and not any("RECT" == word for word in rest):
+        return ["via " + via[0]]
+    return [layer]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("before")
+    parser.add_argument("after")
+    parser.add_argument("--nets", help="write the changed nets here, one a line")
+    parser.add_argument("--touched", help="nets that may change, name in the first column; any other fails")
+    options = parser.parse_args()
+
+    before, special_before = sections(options.before)
+    after, special_after = sections(options.after)
+    added = collections.Counter()
+    removed = collections.Counter()
+    changed = []
+    for name in sorted(set(before) | set(after)):
+        old = collections.Counter(before.get(name, []))
+        new = collections.Counter(after.get(name, []))
+        if old == new:
+            continue
+        changed.append(name)
+        for element in (new - old).elements():
+            for layer in layers_of(element):
+                added[layer] += 1
+        for element in (old - new).elements():
+            for layer in layers_of(element):
+                removed[layer] += 1
+
+    print(f"nets: {len(before)} before, {len(after)} after, {len(changed)} with changed wires")
+    print(f"special nets: {'unchanged' if special_before == special_after else 'CHANGED'}")
+    print(f"{'layer':<14} {'added':>6} {'removed':>8}")
+    for layer in sorted(set(added) | set(removed)):
+        print(f"{layer:<14} {added[layer]:>6} {removed[layer]:>8}")
+    print("changed layers: " + " ".join(sorted(set(added) | set(removed))))
+    if options.nets:
+        with open(options.nets, "w") as file:
+            file.write("".join(f"{name}\n" for name in changed))
+    failed = special_before != special_after
+    if options.touched:
+        with open(options.touched) as file:
+            allowed = {line.split()[0] for line in file if line.split() and not line.startswith("#")}
+        others = [name for name in changed if name not in allowed]
+        for name in others:
+            print(f"FAIL net {name} changed, and the change does not touch it")
+        failed = failed or bool(others)
+    if failed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
