@@ -25,6 +25,8 @@ $(ALIGN_SRC)/rtl/files.f: $(ALIGN_DIR)/src.sha
 	for p in $(ECO_PATCHES) $(ALIGN_PATCHES); do patch -d $(ALIGN_SRC) -p1 --no-backup-if-mismatch -s < $$p || exit 1; done
 	sed -i 's|^rtl/|$(ALIGN_SRC)/rtl/|' $@
 
+include tools/align_equiv.mk
+
 # reference model and bench on the patched copy
 .PHONY: align-model
 align-model: align-src
@@ -102,3 +104,17 @@ align-timing-run:
 	  grep -E '^(align|block) ' $(ALIGN_DIR)/timing_$$corner.log >> $(ALIGN_DIR)/timing.txt; \
 	done
 	cat $(ALIGN_DIR)/timing.txt
+
+# Netlist of the patched RTL for sign-off: release 1.3's synthesis netlist
+# with the layout's rewiring, the used spares added under their names. A
+# fresh synthesis would restructure logic that the change leaves alone.
+ALIGN_SYNTH_NETLIST := $(ALIGN_DIR)/synth/$(DESIGN_NAME).v
+
+$(ALIGN_SYNTH_NETLIST): $(FAST_SYNTH_NETLIST) scripts/rewire_netlist.py $(ALIGN_REWIRING) $(ALIGN_DIR)/eco/eco.odb
+	mkdir -p $(@D)
+	python3 scripts/rewire_netlist.py $(FAST_SYNTH_NETLIST) $(ALIGN_REWIRING) $(ALIGN_DIR)/eco/used_spares.txt $@ \
+	  --clock clk_core --net-prefix $(ECO_NET_PREFIX)
+
+.PHONY: align-synth
+align-synth: $(FAST_SYNTH_NETLIST)
+	$(align_make) $(ALIGN_SYNTH_NETLIST)

@@ -67,12 +67,45 @@ def layers_of(element):
     return [layer]
 
 
+def points_of(element, units):
+    """Corner points of a wire, via or patch in um."""
+    layer, points, rest = element
+    if "RECT" in rest:
+        x, y = (float(value) / units for value in points[0].split()[:2])
+        offsets = [float(value) / units for value in points[1].split()]
+        return [(x + offsets[0], y + offsets[1]), (x + offsets[2], y + offsets[3])]
+    return [tuple(float(value) / units for value in point.split()[:2]) for point in points]
+
+
+def windows_of(elements, units, grid):
+    columns, rows, width, height = grid
+    step_x = width / columns
+    step_y = height / rows
+    found = set()
+    for element in elements:
+        xs, ys = zip(*points_of(element, units))
+        for column in range(int(min(xs) // step_x), int(max(xs) // step_x) + 1):
+            for row in range(int(min(ys) // step_y), int(max(ys) // step_y) + 1):
+                found.add((min(column, columns - 1), min(row, rows - 1)))
+    return found
+
+
+def def_units(path):
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                return float(line.split()[3])
+    sys.exit(f"route diff: no UNITS in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--nets", help="write the changed nets here, one a line")
     parser.add_argument("--touched", help="nets that may change, name in the first column; any other fails")
+    parser.add_argument("--windows", nargs=4, type=float, metavar=("COLUMNS", "ROWS", "WIDTH", "HEIGHT"),
+                        help="list the DRC windows of this grid (um) that the changed wires cross")
     options = parser.parse_args()
 
     before, special_before = sections(options.before)
@@ -80,6 +113,7 @@ def main():
     added = collections.Counter()
     removed = collections.Counter()
     changed = []
+    elements = []
     for name in sorted(set(before) | set(after)):
         old = collections.Counter(before.get(name, []))
         new = collections.Counter(after.get(name, []))
@@ -87,9 +121,11 @@ def main():
             continue
         changed.append(name)
         for element in (new - old).elements():
+            elements.append(element)
             for layer in layers_of(element):
                 added[layer] += 1
         for element in (old - new).elements():
+            elements.append(element)
             for layer in layers_of(element):
                 removed[layer] += 1
 
@@ -99,6 +135,10 @@ def main():
     for layer in sorted(set(added) | set(removed)):
         print(f"{layer:<14} {added[layer]:>6} {removed[layer]:>8}")
     print("changed layers: " + " ".join(sorted(set(added) | set(removed))))
+    if options.windows:
+        grid = (int(options.windows[0]), int(options.windows[1]), options.windows[2], options.windows[3])
+        found = windows_of(elements, def_units(options.after), grid)
+        print("windows crossed: " + " ".join("%d,%d" % window for window in sorted(found)))
     if options.nets:
         with open(options.nets, "w") as file:
             file.write("".join(f"{name}\n" for name in changed))
