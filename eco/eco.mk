@@ -118,10 +118,11 @@ eco-layout: $(eco_final_dir)/$(DESIGN_NAME).gds
 # database, which the ECO does not change.
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
-# Each check was seen failing on its planted fault on release 1.0's layout.
+# The four-state and cell checks fail on their planted faults on this
+# layout too; the others were seen failing on release 1.0's layout.
 .PHONY: eco-checks
 eco-checks: $(eco_final_dir)/$(DESIGN_NAME).gds $(ECO_SRC)/rtl/files.f
-	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) \
+	$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad CHECK_DIR=$(ECO_CHECK_DIR) \
 	  CHECK_NETLIST=$(eco_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(eco_final_dir)/$(DESIGN_NAME).odb \
 	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f | tr '\n' ' ')"
 

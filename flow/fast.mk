@@ -23,7 +23,7 @@ FAST_CHECK_DIR := $(FAST_DIR)/checks
 .PHONY: fast-checks
 fast-checks: $(ECO_SRC)/rtl/files.f
 	test -f $(fast_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.3 layout: run make fast-layout"; exit 1; }
-	$(MAKE) --no-print-directory checks CHECK_DIR=$(FAST_CHECK_DIR) FLOW_VARIANT=fast \
+	$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad CHECK_DIR=$(FAST_CHECK_DIR) FLOW_VARIANT=fast \
 	  CHECK_NETLIST=$(fast_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(fast_final_dir)/$(DESIGN_NAME).odb \
 	  PLACE_DB=$(FAST_DIR)/place/placed.odb \
 	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f | tr '\n' ' ')"

@@ -26,7 +26,7 @@ POWER_CHECK_DIR := $(POWER_DIR)/checks
 .PHONY: power-checks
 power-checks: $(ECO_SRC)/rtl/files.f
 	test -f $(power_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.2 layout: run make power-layout"; exit 1; }
-	$(MAKE) --no-print-directory checks CHECK_DIR=$(POWER_CHECK_DIR) FLOW_VARIANT=power \
+	$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad CHECK_DIR=$(POWER_CHECK_DIR) FLOW_VARIANT=power \
 	  CHECK_NETLIST=$(power_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(power_final_dir)/$(DESIGN_NAME).odb \
 	  PLACE_DB=$(POWER_DIR)/place/placed.odb \
 	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f | tr '\n' ' ')"

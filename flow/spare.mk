@@ -21,7 +21,8 @@ SPARE_CHECK_DIR := $(SPARE_DIR)/checks
 .PHONY: spare-checks
 spare-checks: $(ECO_SRC)/rtl/files.f
 	test -f $(spare_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.4 layout: run make spare-layout"; exit 1; }
-	$(MAKE) --no-print-directory checks check-spares check-spares-bad CHECK_DIR=$(SPARE_CHECK_DIR) FLOW_VARIANT=spare \
+	$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad check-spares check-spares-bad \
+	  CHECK_DIR=$(SPARE_CHECK_DIR) FLOW_VARIANT=spare \
 	  CHECK_NETLIST=$(spare_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(spare_final_dir)/$(DESIGN_NAME).odb \
 	  PLACE_DB=$(SPARE_DIR)/place/placed.odb \
 	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/files.f | tr '\n' ' ')"

@@ -39,6 +39,36 @@ if {[info exists ::env(SPARE_CHECK_FAULT)] && $::env(SPARE_CHECK_FAULT) ne ""} {
   source $::env(SPARE_CHECK_FAULT)
 }
 
+# Spares that a metal-only change has put to use, by instance name in the
+# first column of SPARE_USED.
+set used [dict create]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? [string trim $::env(SPARE_USED)] : ""}]
+if {$used_file ne ""} {
+  if {[catch {open $used_file} file]} {
+    fault used "cannot read $used_file: $file"
+  } else {
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      set line [string trim [regsub {#.*$} $line {}]]
+      if {$line eq ""} {
+        continue
+      }
+      if {![regexp {^([A-Za-z_][A-Za-z0-9_.$/\\\[\]]*)(\s|$)} $line -> name]} {
+        fault used "$used_file:$number: unparsed line: [string range $line 0 79]"
+      } elseif {[dict exists $used $name]} {
+        fault used "$name is listed twice in $used_file"
+      } else {
+        dict set used $name $number
+      }
+    }
+    close $file
+    if {[dict size $used] == 0} {
+      fault used "$used_file names no spare cells"
+    }
+  }
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -90,6 +120,8 @@ set spares {}
 set ties {}
 set function_cells {}
 set group_found [dict create]
+set tie_group [dict create]
+set group_used [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -107,6 +139,7 @@ foreach inst [$block getInsts] {
         fault group "$name is a $cell, expected $wanted"
       }
       lappend ties $inst
+      dict set tie_group $inst $group
       dict lappend group_found $group tie$level
       continue
     }
@@ -117,6 +150,9 @@ foreach inst [$block getInsts] {
     }
     lappend spares $inst
     dict lappend group_found $group $cell
+    if {[dict exists $used $name]} {
+      dict lappend group_used $group $cell
+    }
     continue
   }
   if {[$master isBlock] || ![$inst isPlaced]} {
@@ -128,6 +164,70 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend function_cells $inst
+}
+
+# Used spares must be spare cells of this layout that keep the cell and the
+# place they had in SPARE_REFERENCE_DEF.
+set used_insts {}
+foreach name [dict keys $used] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault used "$name is not an instance of this layout"
+  } elseif {[lsearch -exact $ties $inst] >= 0} {
+    fault used "$name is a tie cell, not a spare cell"
+  } elseif {[lsearch -exact $spares $inst] < 0} {
+    fault used "$name is not a spare cell"
+  } else {
+    lappend used_insts $inst
+  }
+}
+if {[llength $used_insts]} {
+  set reference [expr {[info exists ::env(SPARE_REFERENCE_DEF)] ? $::env(SPARE_REFERENCE_DEF) : ""}]
+  if {$reference eq "" || [catch {open $reference} file]} {
+    fault used "no reference layout to compare the used spares with (SPARE_REFERENCE_DEF '$reference')"
+  } else {
+    # DEF orientations as the database names them
+    set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+    set def_units 0
+    set placed [dict create]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+        continue
+      }
+      if {[regexp {^\s*END COMPONENTS} $line]} {
+        break
+      }
+      if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+            $line -> name cell x y orient] && [dict exists $used $name]} {
+        dict set placed $name [list $cell $x $y $orient]
+      }
+    }
+    close $file
+    foreach inst $used_insts {
+      set name [$inst getName]
+      if {!$def_units || ![dict exists $placed $name]} {
+        fault used "$name is not placed in $reference"
+        continue
+      }
+      lassign [dict get $placed $name] cell x y orient
+      set cell_now [[$inst getMaster] getName]
+      lassign [$inst getLocation] x_now y_now
+      set x_moved [expr {abs(double($x) / $def_units - double($x_now) / $dbu) > 1e-4}]
+      set y_moved [expr {abs(double($y) / $def_units - double($y_now) / $dbu) > 1e-4}]
+      set orient [expr {[dict exists $def_orient $orient] ? [dict get $def_orient $orient] : $orient}]
+      if {$cell_now ne $cell} {
+        fault used "$name is a $cell_now, $cell in $reference"
+      }
+      if {$x_moved || $y_moved || [$inst getOrient] ne $orient} {
+        fault used [format "%s moved to %.3f %.3f %s from %.3f %.3f %s in %s" $name \
+          [expr {double($x_now) / $dbu}] [expr {double($y_now) / $dbu}] [$inst getOrient] \
+          [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] $orient $reference]
+      }
+    }
+  }
+}
+proc is_used {inst} {
+  return [dict exists $::used [$inst getName]]
 }
 
 # groups present
@@ -155,10 +255,14 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     incr groups_present
     set members [dict get $group_found $group]
+    set taken [expr {[dict exists $group_used $group] ? [dict get $group_used $group] : {}}]
     dict for {cell count} $kinds {
-      set found [llength [lsearch -all -exact $members $cell]]
-      if {$found != $count} {
-        fault group "$group holds $found $cell, expected $count"
+      set taken_here [llength [lsearch -all -exact $taken $cell]]
+      set found [expr {[llength [lsearch -all -exact $members $cell]] - $taken_here}]
+      set wanted [expr {$count - $taken_here}]
+      if {$found != $wanted} {
+        fault group [format "%s holds %d %s%s, expected %d%s" $group $found [expr {$taken_here ? "unused " : ""}] \
+          $cell $wanted [expr {$taken_here ? " ($count less $taken_here used)" : ""}]]
       }
     }
     if {$tied_low && "tielo" ni $members} {
@@ -170,7 +274,8 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
-# spacing
+# Spacing counts the unused spares only, and a used spare now counts as a
+# function cell.
 set positions $::env(STAGE_DIR)/spare_positions.tsv
 file mkdir $::env(STAGE_DIR)
 set file [open $positions w]
@@ -178,9 +283,11 @@ foreach cell [dict keys $kinds] {
   puts $file "kind $cell"
 }
 foreach inst $spares {
-  puts $file "spare [[$inst getMaster] getName] [join [centre $inst]] [$inst getName]"
+  if {![is_used $inst]} {
+    puts $file "spare [[$inst getMaster] getName] [join [centre $inst]] [$inst getName]"
+  }
 }
-foreach inst $function_cells {
+foreach inst [concat $function_cells $used_insts] {
   puts $file "cell [join [centre $inst]] [$inst getName]"
 }
 close $file
@@ -204,6 +311,9 @@ if {!$spacing_done} {
 
 # inputs tied, clock pins apart
 foreach inst $spares {
+  if {[is_used $inst]} {
+    continue
+  }
   foreach iterm [input_pins $inst] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
       continue
@@ -224,6 +334,7 @@ foreach inst $spares {
 
 # tie nets
 set tie_nets {}
+set tie_nets_empty {}
 foreach inst $ties {
   set outputs [output_pins $inst]
   set net [expr {[llength $outputs] == 1 ? [[lindex $outputs 0] getNet] : "NULL"}]
@@ -241,8 +352,14 @@ foreach inst $ties {
       lappend loads $iterm
     }
   }
+  # A tie cell whose loads have all been put to use is left as it is.
   if {[llength $loads] == 0} {
-    fault tie "[$net getName] has no loads"
+    set group [dict get $tie_group $inst]
+    if {[dict exists $group_used $group]} {
+      lappend tie_nets_empty [$net getName]
+    } else {
+      fault tie "[$net getName] has no loads"
+    }
   }
   if {[llength $loads] > $tie_load} {
     fault tie "[$net getName] has [llength $loads] loads, limit $tie_load"
@@ -264,6 +381,9 @@ foreach net [$block getNets] {
 
 # outputs open
 foreach inst $spares {
+  if {[is_used $inst]} {
+    continue
+  }
   foreach iterm [output_pins $inst] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
@@ -295,6 +415,7 @@ if {[dict size $scan_nets] == 0} {
   fault scan "no scan nets found in the layout"
 }
 set flops {}
+set used_flops {}
 foreach inst $spares {
   set clock_pins {}
   foreach iterm [input_pins $inst] {
@@ -303,6 +424,10 @@ foreach inst $spares {
     }
   }
   if {[llength $clock_pins] == 0} {
+    continue
+  }
+  if {[is_used $inst]} {
+    lappend used_flops $inst
     continue
   }
   lappend flops $inst
@@ -371,18 +496,52 @@ if {$clocked_kinds && [llength $flops] == 0} {
 
 # counts
 puts [format "groups %d of %d (%sg<column>_<row>_*)" $groups_present [expr {$columns * $rows}] $prefix]
-puts [format "spare cells %d, of which %d flip-flops (%s*, tie cells apart)" [llength $spares] [llength $flops] $prefix]
+puts [format "spare cells %d, of which %d flip-flops (%s*, tie cells apart)" [llength $spares] \
+  [expr {[llength $flops] + [llength $used_flops]}] $prefix]
 puts [format "tie cells %d (%sg<column>_<row>_tielo_* and _tiehi_*)" [llength $ties] $prefix]
 puts [format "function cells %d (placed standard cells not named %s*, without taps, endcaps, fill and decap)" \
   [llength $function_cells] $prefix]
 puts [format "spacing limit %s um to the nearest spare of each kind, scan nets %d" \
   $::env(SPARE_MAX_DISTANCE) [dict size $scan_nets]]
 
+# spares left
+if {$used_file ne ""} {
+  puts "used spares [llength $used_insts] from $used_file, exempt from the input, output, clock and scan tests"
+  foreach inst $used_insts {
+    puts "  [$inst getName] [[$inst getMaster] getName]"
+  }
+  foreach name $tie_nets_empty {
+    puts "tie net $name has no loads left beside the used spares of its group, reported only, not a fault"
+  }
+}
+puts "spares left"
+puts [format "  %-24s %6s %6s %6s" kind placed used left]
+set placed_all 0
+set taken_all 0
+foreach cell [dict keys $kinds] {
+  set placed 0
+  set taken 0
+  foreach inst $spares {
+    if {[[$inst getMaster] getName] eq $cell} {
+      incr placed
+      incr taken [is_used $inst]
+    }
+  }
+  puts [format "  %-24s %6d %6d %6d" $cell $placed $taken [expr {$placed - $taken}]]
+  incr placed_all $placed
+  incr taken_all $taken
+}
+puts [format "  %-24s %6d %6d %6d" all $placed_all $taken_all [expr {$placed_all - $taken_all}]]
+
 # summary
-set sections {group spacing input tie output clock scan kept}
+set sections {used group spacing input tie output clock scan kept}
 puts [format "%-8s %6s  %s" section faults result]
 foreach section $sections {
   set found [lsearch -all -index 0 -exact $faults $section]
+  if {$section eq "used" && $used_file eq ""} {
+    puts [format "%-8s %6s  %s" $section - "no list"]
+    continue
+  }
   puts [format "%-8s %6d  %s" $section [llength $found] [expr {[llength $found] ? "FAIL" : "pass"}]]
 }
 foreach section $sections {

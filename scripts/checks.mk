@@ -11,6 +11,10 @@ CHECK_DB      ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).odb $(BUIL
 CHECK_SPEF    ?= $(firstword $(wildcard $(basename $(CHECK_DB)).spef $(dir $(CHECK_DB))final.spef))
 PLACE_DB      ?= $(BUILD)/place/placed.odb
 
+# Spares that a metal-only change puts to use, one instance name first on
+# each line of the file. The scan and spare checks name them.
+SPARE_USED    ?=
+
 CHECKS = check-scan-shift check-reset-x check-gray check-clock-tree check-cells check-place
 CHECKS_BAD = $(addsuffix -bad,$(CHECKS))
 
@@ -46,7 +50,7 @@ check-scan-shift:
 	test -f $(CHECK_NETLIST) || { echo "no netlist $(CHECK_NETLIST)"; exit 1; }
 	rm -rf $(scan_dir) && mkdir -p $(scan_dir)
 	python3 scripts/scan_chains.py prepare --netlist $(CHECK_NETLIST) --chains "$(SCAN_CHAINS)" \
-	  --spare-prefix "$(SPARE_PREFIX)" --models $(scan_models) --out $(scan_dir)
+	  --spare-prefix "$(SPARE_PREFIX)" $(if $(SPARE_USED),--spare-used $(SPARE_USED)) --models $(scan_models) --out $(scan_dir)
 	printf '%s\n' $(scan_models) $(scan_dir)/cells_vt.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v \
 	  $(CHECK_NETLIST) $(scan_dir)/scan_chains_pkg.sv scripts/scan_shift_tb.sv > $(scan_dir)/sim.f
 	$(call SIM_NETLIST_RUN,$(scan_dir)/sim.f,scan_shift_tb) > $(scan_dir)/sim.log 2>&1 || \
@@ -74,12 +78,18 @@ check-reset-x:
 	  test $${PIPESTATUS[0]} -eq 0
 	grep -q '^reset X check passed' $(reset_x_dir)/sim.log
 
+# The fault goes into the jc_regs.sv of the file list in use, which is the
+# patched copy for the releases after 1.0.
+reset_x_regs = $(filter jc_regs.sv %/jc_regs.sv,$(reset_x_rtl))
+
 check-reset-x-bad:
+	test $(words $(reset_x_regs)) -eq 1 || { echo "no single jc_regs.sv in the file list: $(reset_x_regs)"; exit 1; }
 	mkdir -p $(CHECK_DIR)/bad/reset_x
-	sed -f tests/cases/reset_x_bad.sed rtl/jc_regs.sv > $(CHECK_DIR)/bad/reset_x/jc_regs.sv
-	! cmp -s rtl/jc_regs.sv $(CHECK_DIR)/bad/reset_x/jc_regs.sv
+	sed -f tests/cases/reset_x_bad.sed $(reset_x_regs) > $(CHECK_DIR)/bad/reset_x/jc_regs.sv
+	! cmp -s $(reset_x_regs) $(CHECK_DIR)/bad/reset_x/jc_regs.sv
+	echo "planted fault in a copy of $(reset_x_regs)"
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-x reset_x_dir=$(CHECK_DIR)/bad/reset_x \
-	  reset_x_rtl="$(patsubst rtl/jc_regs.sv,$(CHECK_DIR)/bad/reset_x/jc_regs.sv,$(reset_x_rtl))",$(CHECK_DIR)/bad/reset_x.txt,s_axi_bvalid +[0-9]+ +[1-9])
+	  reset_x_rtl="$(patsubst $(reset_x_regs),$(CHECK_DIR)/bad/reset_x/jc_regs.sv,$(reset_x_rtl))",$(CHECK_DIR)/bad/reset_x.txt,s_axi_bvalid +[0-9]+ +[1-9])
 
 # Timing checks run once per corner, each in a session of its own. The
 # slow libraries of the flow are swapped for the fast ones at FF.
@@ -99,7 +109,8 @@ endef
 define edited
 test -f $(2) || { echo "no database $(2)"; exit 1; }
 mkdir -p $(CHECK_DIR)/bad
-STAGE_INPUT=$(2) STAGE_DIR=$(CHECK_DIR)/bad STAGE_NAME=$(3) $(CHECK_RUN) $(1) > $(CHECK_DIR)/bad/$(3).log 2>&1
+STAGE_INPUT=$(2) STAGE_DIR=$(CHECK_DIR)/bad STAGE_NAME=$(3) $(CHECK_RUN) $(1) > $(CHECK_DIR)/bad/$(3).log 2>&1 || \
+  { tail -5 $(CHECK_DIR)/bad/$(3).log; exit 1; }
 endef
 
 # Gray pointer buses
@@ -129,8 +140,9 @@ check-cells:
 
 check-cells-bad:
 	$(call edited,tests/cases/cells_bad.tcl,$(CHECK_DB),cells)
+	grep 'swapped to SLVT' $(CHECK_DIR)/bad/cells.log
 	$(call expect_failure,$(MAKE) --no-print-directory check-cells CHECK_DB=$(CHECK_DIR)/bad/cells.odb \
-	  CHECK_DIR=$(CHECK_DIR)/bad,$(CHECK_DIR)/bad/cells.txt,^SLVT share .*FAIL)
+	  CHECK_DIR=$(CHECK_DIR)/bad/cells,$(CHECK_DIR)/bad/cells.txt,^SLVT share .*FAIL)
 
 # placement gate of the flow
 check-place: $(PLACE_DB)
@@ -151,18 +163,33 @@ check-place-bad: $(PLACE_DB)
 SPARE_MAX_DISTANCE ?= 25
 spares_dir = $(CHECK_DIR)/spares
 
+# Used spares must keep the cell and place they have in release 1.4.
+SPARE_REFERENCE_DEF ?= $(SPARE_DIR)/final/$(DESIGN_NAME).def
+
 check-spares:
 	test -f $(CHECK_DB) || { echo "no database $(CHECK_DB)"; exit 1; }
 	mkdir -p $(spares_dir)
 	STAGE_INPUT=$(CHECK_DB) STAGE_DIR=$(spares_dir) SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) \
+	  SPARE_USED=$(SPARE_USED) SPARE_REFERENCE_DEF=$(SPARE_REFERENCE_DEF) \
 	  SPARE_CHECK_FAULT=$(SPARE_CHECK_FAULT) $(CHECK_RUN) scripts/check_spares.tcl 2>&1 | tee $(spares_dir)/spares.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# $(call spare_fault,NAME,EXPECTED) runs the check with
+# tests/cases/spares_bad_NAME.tcl planted and no used list of the caller's.
+spare_fault = $(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_USED= \
+  SPARE_CHECK_FAULT=tests/cases/spares_bad_$(1).tcl spares_dir=$(CHECK_DIR)/bad/spares_$(1),$(CHECK_DIR)/bad/spares_$(1).txt,$(2))
+
 check-spares-bad:
 	mkdir -p $(CHECK_DIR)/bad
-	$(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_CHECK_FAULT=tests/cases/spares_bad_group.tcl \
-	  spares_dir=$(CHECK_DIR)/bad/spares_group,$(CHECK_DIR)/bad/spares_group.txt,^FAIL group $(SPARE_PREFIX)g2_1 missing)
-	$(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_CHECK_FAULT=tests/cases/spares_bad_input.tcl \
-	  spares_dir=$(CHECK_DIR)/bad/spares_input,$(CHECK_DIR)/bad/spares_input.txt,^FAIL input $(SPARE_PREFIX)g5_2_NAND2x1_6/B floating)
-	$(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_CHECK_FAULT=tests/cases/spares_bad_clock.tcl \
-	  spares_dir=$(CHECK_DIR)/bad/spares_clock,$(CHECK_DIR)/bad/spares_clock.txt,^FAIL clock $(SPARE_PREFIX)g3_1_DFFHQNx1_22/CLK floating)
+	$(call spare_fault,group,^FAIL group $(SPARE_PREFIX)g2_1 missing)
+	$(call spare_fault,input,^FAIL input $(SPARE_PREFIX)g5_2_NAND2x1_6/B floating)
+	$(call spare_fault,clock,^FAIL clock $(SPARE_PREFIX)g3_1_DFFHQNx1_22/CLK floating)
+	$(call spare_fault,output,^FAIL output $(SPARE_PREFIX)g4_1_INVx2_2/Y drives .*which has other pins)
+	$(call spare_fault,scan,^FAIL scan $(SPARE_PREFIX)g6_2_DFFHQNx1_23/D is on scan net)
+	$(call spare_fault,kept,^FAIL kept $(SPARE_PREFIX)g1_2_XOR2x1_16 is not dont_touch)
+	grep -q '^FAIL kept $(SPARE_PREFIX)g6_0_tielo_1_net is not dont_touch' $(CHECK_DIR)/bad/spares_kept.txt || \
+	  { echo "the tie net's dont_touch was not reported"; exit 1; }
+	$(call spare_fault,spacing,^FAIL spacing XOR2x1_ASAP7_75t_R worst .* cells over $(SPARE_MAX_DISTANCE) um)
+	$(call spare_fault,used,^FAIL used $(SPARE_PREFIX)g5_1_DFFHQNx1_22 moved)
+	grep -q '^FAIL used $(SPARE_PREFIX)g8_0_INVx2_0 is not an instance' $(CHECK_DIR)/bad/spares_used.txt || \
+	  { echo "the unknown used spare was not reported"; exit 1; }
