@@ -152,7 +152,7 @@ lms-slack: $(macro_views)
 # Hand-off views of the ECO layout and their checks, as for release 1.0,
 # in $(ECO_DIR)/handoff. make handoff builds both.
 eco_handoff_vars = handoff_final=$(eco_final_dir) handoff_dir=$(ECO_DIR)/handoff \
-                   handoff_check_dir=$(ECO_DIR)/handoff_check ECO_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1
+                   handoff_check_dir=$(ECO_DIR)/handoff_check ECO_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
 
 .PHONY: eco-handoff eco-handoff-checks
 eco-handoff: $(eco_final_dir)/$(DESIGN_NAME).gds

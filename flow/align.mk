@@ -118,3 +118,63 @@ $(ALIGN_SYNTH_NETLIST): $(FAST_SYNTH_NETLIST) scripts/rewire_netlist.py $(ALIGN_
 .PHONY: align-synth
 align-synth: $(FAST_SYNTH_NETLIST)
 	$(align_make) $(ALIGN_SYNTH_NETLIST)
+
+# own checks on release 1.5
+# The placement checks read release 1.4's placement, which the change keeps.
+# The spare check and the scan checks take the used spares from the stage.
+ALIGN_CHECK_DIR := $(ALIGN_DIR)/checks
+ALIGN_USED      := $(ALIGN_DIR)/eco/used_spares.txt
+
+.PHONY: align-checks
+align-checks: $(ALIGN_SRC)/rtl/files.f
+	test -f $(align_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.5 layout: run make align-layout"; exit 1; }
+	$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad check-spares check-spares-bad \
+	  CHECK_DIR=$(ALIGN_CHECK_DIR) FLOW_VARIANT=align SPARE_USED=$(ALIGN_USED) \
+	  CHECK_NETLIST=$(align_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(align_final_dir)/$(DESIGN_NAME).odb \
+	  PLACE_DB=$(SPARE_DIR)/place/placed.odb \
+	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ALIGN_SRC)/rtl/files.f | tr '\n' ' ')"
+	$(spare_make) check-floorplan SPARE_USED=$(abspath $(ALIGN_USED))
+
+# hand-off views and their checks
+# The views are written beside the layout in $(ALIGN_DIR)/views, by a make
+# whose own layout stages are never started. The abstract must equal
+# release 1.4's.
+align_views = $(MAKE) --no-print-directory FLOW_VARIANT=align BUILD=$(ALIGN_DIR)/views handoff_final=$(align_final_dir) \
+              SYNTH_NETLIST=$(FAST_SYNTH_NETLIST) -o $(FAST_SYNTH_NETLIST) \
+              ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
+
+.PHONY: align-handoff align-handoff-checks align-lef-compare align-sdc-readback align-table-range
+align-handoff: $(FAST_SYNTH_NETLIST)
+	test -f $(align_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.5 layout: run make align-layout"; exit 1; }
+	$(align_views) handoff
+
+align-handoff-checks: align-handoff
+	$(align_views) check-abstract compare-views
+	$(MAKE) --no-print-directory align-lef-compare
+
+align-lef-compare:
+	python3 scripts/compare_lef.py $(SPARE_DIR)/handoff/$(DESIGN_NAME).lef $(ALIGN_DIR)/views/handoff/$(DESIGN_NAME).lef
+
+align-sdc-readback:
+	$(align_views) macro-views sdc-readback READBACK_FINAL=$(align_final_dir) READBACK_HANDOFF=$(ALIGN_DIR)/views/handoff \
+	  READBACK_SIGNOFF=$(ALIGN_DIR)/signoff_full READBACK_DIR=$(ALIGN_DIR)/sdc_readback
+
+ifeq ($(ALIGN_HANDOFF_NESTED),)
+handoff: align-handoff
+endif
+
+align-table-range:
+	$(MAKE) --no-print-directory table-range TABLE_RANGE_DB=$(align_final_dir)/$(DESIGN_NAME).odb \
+	  TABLE_RANGE_SPEF_DIR=$(ALIGN_DIR)/signoff_full/parasitics TABLE_RANGE_SDC=$(FAST_FUNC_SDC) \
+	  TABLE_RANGE_MACROS='$(macro_views)' \
+	  TABLE_RANGE_DIR=$(ALIGN_DIR)/table_range TABLE_RANGE_OPTIONS=--allow-below
+
+# picture of the change: the used spares and the wires that moved
+.PHONY: align-picture
+align-picture:
+	test -f $(align_final_dir)/$(DESIGN_NAME).def || { echo "no release 1.5 layout: run make align-layout"; exit 1; }
+	python3 scripts/align_picture.py --before $(spare_final_dir)/$(DESIGN_NAME).def \
+	  --after $(align_final_dir)/$(DESIGN_NAME).def $(addprefix --lef ,$(SC_LEF)) \
+	  --spares $(ALIGN_USED) --nets $(ALIGN_DIR)/eco/reports/changed_nets.txt \
+	  --title "Release 1.5, the metal-only change on release 1.4" --out $(ALIGN_DIR)/layout_align.svg
+	magick $(ALIGN_DIR)/layout_align.svg -colors 256 PNG8:doc/layout_align.png

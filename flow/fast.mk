@@ -30,7 +30,7 @@ fast-checks: $(ECO_SRC)/rtl/files.f
 	$(fast_make) check-floorplan
 
 # hand-off views and their checks; the abstract must equal release 1.2's
-fast_nested = $(fast_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1
+fast_nested = $(fast_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
 
 .PHONY: fast-handoff fast-handoff-checks fast-lef-compare fast-sdc-readback fast-integration-figures
 fast-handoff: $(FAST_SYNTH_NETLIST)

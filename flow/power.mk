@@ -35,7 +35,7 @@ power-checks: $(ECO_SRC)/rtl/files.f
 # Hand-off views of the release 1.2 layout and their checks, as for the
 # other releases, under $(POWER_DIR). Its abstract must equal release 1.1's
 # in outline and pins.
-power_nested = $(power_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1
+power_nested = $(power_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
 
 .PHONY: power-handoff power-handoff-checks power-lef-compare power-lef-compare-bad power-sdc-readback \
         power-integration-figures

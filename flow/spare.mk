@@ -31,7 +31,7 @@ spare-checks: $(ECO_SRC)/rtl/files.f
 include tools/spare_equiv.mk
 
 # hand-off views and their checks; the abstract must equal release 1.3's
-spare_nested = $(spare_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1
+spare_nested = $(spare_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
 
 .PHONY: spare-handoff spare-handoff-checks spare-lef-compare spare-sdc-readback spare-integration-figures
 spare-handoff: $(FAST_SYNTH_NETLIST)

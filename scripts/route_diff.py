@@ -60,10 +60,13 @@ def normalise(element):
 
 
 def layers_of(element):
+    """Masks that an element draws on: a via lands on the metal below and
+    above its cut, so VIA12 counts on M1, V1 and M2."""
     layer, points, rest = element
-    via = [word for word in rest if word.upper().startswith("VIA") or re.match(r"^V\d", word)]
-    if via and len(points) == 1 and not any("RECT" == word for word in rest):
-        return ["via " + via[0]]
+    via = [word for word in rest if re.match(r"^VIA(\d)(\d)", word.upper())]
+    if via and len(points) == 1:
+        bottom, top = re.match(r"^VIA(\d)(\d)", via[0].upper()).groups()
+        return [f"M{bottom}", f"V{bottom}", f"M{top}"]
     return [layer]
 
 

@@ -153,14 +153,15 @@ from = ["rst_core_n", "rst_cfg_n", "rst_adc_x_n", "rst_adc_y_n", "rst_adc_c_n"]
 modes = ["func"]
 reason = "each reset port reaches only its own reset chain, and each converter reset also the converter-reset flag chain in the core"
 
-# Only wires and vias of M2 to M4 change: every cell, fill cell and spare
+# Only wires and vias of M2 to M4 change, with the new vias' landings on
+# the cells' M1 pins: every cell, fill cell and spare
 # keeps its type and place, the clock nets stay as they are, and the abstract
 # is release 1.4's.
 [frozen]
 start = "build/spare/final/bagan_jc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.5 changes release 1.4 in the metal layers M2 to M4 and the vias V1 to V3 alone"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.5 changes release 1.4 in M1 to M4 and V1 to V3 alone, M1 by via landings on pins"
 
 # The speed grade's periods (ps in the constraints, ns here)
 [[goal]]
