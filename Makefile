@@ -209,8 +209,9 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 
 # Whole sign-off from the sources: release 1.0, the ECO on its routed
 # database (release 1.1), the gated layout (release 1.2), its 1.2 GHz
-# grade (release 1.3) and that grade with spare cells (release 1.4), the own
-# checks on the five layouts, the netlists' equivalence, and the five
+# grade (release 1.3), that grade with spare cells (release 1.4) and the
+# metal-only change on it (release 1.5), the own checks on the six layouts
+# with their bad inputs, the netlists' equivalence, and the six
 # configurations. The steps run one after the other, never beside each
 # other or beside a seeded DRC run, with pinned thread counts, so that the
 # machine's memory bounds no step. Each step prints its wall time and the
@@ -228,7 +229,8 @@ signoff:
 	$(call signoff_step,release-1.2-layout,$(MAKE) --no-print-directory power-layout)
 	$(call signoff_step,release-1.3-layout,$(MAKE) --no-print-directory fast-layout)
 	$(call signoff_step,release-1.4-layout,$(MAKE) --no-print-directory spare-layout)
-	$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
+	$(call signoff_step,release-1.5-layout,$(MAKE) --no-print-directory align-layout align-synth)
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad)
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
 	$(call signoff_step,power-checks,$(MAKE) --no-print-directory power-checks)
 	$(call signoff_step,power-equiv,$(MAKE) --no-print-directory power-equiv power-equiv-bad)
@@ -236,13 +238,17 @@ signoff:
 	$(call signoff_step,fast-equiv,$(MAKE) --no-print-directory fast-equiv fast-equiv-bad)
 	$(call signoff_step,spare-checks,$(MAKE) --no-print-directory spare-checks)
 	$(call signoff_step,spare-equiv,$(MAKE) --no-print-directory spare-equiv spare-equiv-bad)
+	$(call signoff_step,align-checks,$(MAKE) --no-print-directory align-checks)
+	$(call signoff_step,align-equiv,$(MAKE) --no-print-directory align-equiv align-equiv-bad)
 	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
 	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_ECO_THREADS) --out $(ECO_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.2,signoff run signoff/$(DESIGN_NAME)-power.toml -j $(SIGNOFF_THREADS) --out $(POWER_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.3,signoff run signoff/$(DESIGN_NAME)-fast.toml -j $(SIGNOFF_THREADS) --out $(FAST_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.4,signoff run signoff/$(DESIGN_NAME)-spare.toml -j $(SIGNOFF_THREADS) --out $(SPARE_DIR)/signoff_full)
+	$(call signoff_step,signoff-1.5,signoff run signoff/$(DESIGN_NAME)-align.toml -j $(SIGNOFF_THREADS) --out $(ALIGN_DIR)/signoff_full)
 	$(call signoff_step,fast-table-range,$(MAKE) --no-print-directory fast-table-range)
 	$(call signoff_step,spare-table-range,$(MAKE) --no-print-directory spare-table-range)
+	$(call signoff_step,align-table-range,$(MAKE) --no-print-directory align-table-range)
 
 # The DRC deck runs on a draw of the die's windows. These runs draw others,
 # each with a seed and a folder of its own, and the script lists which

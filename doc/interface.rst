@@ -265,11 +265,17 @@ Core domain (SLVERR while the core is in reset, reset by ``rst_core_n``):
 cycle that ends with the ``clk_cfg`` edge at which the master first sees
 ``BVALID`` of the ``CONTROL`` write, so the first update with the new sign is
 0 core cycles after the write's response (2 core cycles after the write is
-taken). ``LMS_EN``, ``LMS_FREEZE`` and ``BYPASS`` of the same write act one
-core cycle earlier, so a write that enables the LMS and sets a lane's bit
-together gives that lane one update with the old sign. To avoid it, set
-``TERR_INVERT`` before enabling the LMS, or with ``LMS_FREEZE`` set. A zero
-error gives no update whatever the bit.
+taken). From release 1.5, ``LMS_EN``, ``LMS_FREEZE`` and ``BYPASS`` of the
+same write act on the LMS in that same cycle, so the four fields of one
+write take effect together and writes need no order. ``BYPASS`` keeps its
+timing at the Farrow outputs.
+
+In releases 1.1 to 1.4, ``LMS_EN``, ``LMS_FREEZE`` and ``BYPASS`` act on the
+LMS one core cycle earlier than ``TERR_INVERT``, so a write that enables the
+LMS and sets a lane's bit together gives that lane one update with the old
+sign. To avoid it on those releases, set ``TERR_INVERT`` before enabling the
+LMS, or with ``LMS_FREEZE`` set. A zero error gives no update whatever the
+bit.
 
 Where requests meet
 -------------------

@@ -498,7 +498,9 @@ would then drive that lane's taps away from the fit. With the lane's bit
 set, ``s(c)`` is taken of ``-T(c)``: ``+1`` for ``T(c) < 0``, ``-1`` for
 ``T(c) > 0`` and still ``0`` for zero, so ``T(c) = -128`` gives ``+1``. The
 bit is sampled with the sign of ``T``, in cycle ``c - 1``, one cycle before
-the other LMS settings. The sign is registered beside the transport register
+the other LMS settings (in releases 1.1 to 1.4; from release 1.5 the other
+settings are sampled in that cycle too, see `One CONTROL write, one core
+cycle`_). The sign is registered beside the transport register
 so that the choice adds no gate to the tap update, which is the tightest
 path of the lane (the error enters on the east edge and the regressor comes
 from the west). Nothing else changes: the status, the latency, the estimate,
@@ -1309,3 +1311,101 @@ leaf net to the nearest ``clk_cfg`` leaf net (the ``clk_cfg`` tree sits
 with the registers under the north pins), which is a change of metal only,
 and its own sign-off then times the new sink. The spare flip-flops are
 never stitched into a scan chain, and their data inputs stay tied.
+
+
+One CONTROL write, one core cycle
+---------------------------------
+
+In releases 1.1 to 1.4 a ``CONTROL`` write reaches the LMS in two steps.
+``TERR_INVERT`` is sampled into the sign register of each lane and acts on
+the update of the core cycle after that, while ``LMS_EN``, ``LMS_FREEZE``
+and ``BYPASS`` gate the update directly from ``control_q`` and act one core
+cycle earlier. A write that enables the LMS and sets a lane's bit together
+therefore gives that lane one update with the old sign.
+
+From release 1.5 the three other fields reach the LMS through one
+``clk_core`` register each (``lms_enable_q``, and ``lms_freeze_n_q`` and
+``lms_bypass_n_q``, which hold their bits inverted), so all four fields of
+one write act on the LMS update of the same core cycle. That is the cycle
+in which ``TERR_INVERT`` acted before: the core cycle that ends with the
+``clk_cfg`` edge at which the master first sees ``BVALID`` of the write,
+0 core cycles after the write's response and 2 core cycles after the write
+is taken. ``BYPASS`` keeps its own timing at the Farrow outputs, and
+nothing else changes: tap writes and reads, the status bits, the register
+map and the reset values are those of release 1.4. The three registers take
+no reset. They follow ``control_q``, which the configuration reset clears,
+within one core cycle, and the core clock runs through every reset.
+
+Release 1.5 is the first metal-only change, made on release 1.4's routed
+layout with its spare cells (`Spare cells`_). There were two ways to bring
+the four fields together, and we timed the new paths of each on a trial
+rewiring of release 1.4's final database with the parasitics of its
+sign-off (run r22) and the change's own extraction for the rewired nets,
+at release 1.3's periods (``make align-timing``, run r24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - way
+     - spares
+     - setup at SS, new paths
+     - hold at FF, new paths
+   * - ``TERR_INVERT`` a cycle earlier: an XOR2 of each lane takes the
+       transport register's sign and the bit from ``u_regs`` straight into
+       the update
+     - 4 XOR2
+     - -202.7 to -250.3 ps (``terr_invert_q`` into the taps)
+     - +107.7 ps or more
+   * - the three other fields a cycle later, through spare flip-flops
+     - 2 DFFHQN, 1 DFFASRHQN
+     - +157.2 ps (out of the spares into the taps), +591.8 ps (into the
+       spares)
+     - +13.7 ps (``control_q[2]`` into its spare), +110.0 ps out of the
+       spares
+
+The first way puts a ``clk_cfg`` path, with its 45 ps of uncertainty, a
+weak inverter across from ``u_regs`` and a spare XOR2, in front of the
+sign's buffer tree, which already was the tightest path of each lane
+(+20.5 to +27.7 ps). It misses by more than 200 ps and cannot be mended in
+metal. The second way was taken. The three bits meet the estimate flag in
+one OR4 (``_47668_``) that feeds all four filters, so each of its three
+``CONTROL`` inputs moves to a spare flip-flop of the group nearest to it
+(``SPARE_g4_1``, 11 to 13 um away). Each flip-flop takes the bit in the
+polarity that makes its inverted output what the OR4 pin had, so no
+inverter is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - spare
+     - data input from
+     - output to
+   * - ``lms_enable_q``
+     - ``SPARE_g4_1_DFFHQNx1_23``
+     - the inverter after ``control_q[0]``
+     - ``_47668_/D``
+   * - ``lms_freeze_n_q``
+     - ``SPARE_g4_1_DFFHQNx1_22``
+     - ``control_q[1]``, inverted output
+     - ``_47668_/C``
+   * - ``lms_bypass_n_q``
+     - ``SPARE_g4_1_DFFASRHQNx1_24`` (set and clear stay tied high)
+     - ``control_q[2]``, inverted output
+     - ``_47668_/B``
+
+The change moves six pins and touches ten nets: three new ones, three that
+gain a load, three that lose the OR4 and the group's tie net, which loses
+the three data pins. Every cell keeps its type and place. The masks that
+change are M1 (new via landings on cell pins only), V1, M2, V2, M3, V3 and
+M4; V4 and everything above, with the supply grid, keep release 1.4's
+shapes.
+
+The three flip-flops carry function outside the scan chains, like the other
+spares, so scan cannot load or read them directly. Their data come from
+``control_q``, which is on a chain, and their outputs reach scan flip-flops
+through the OR4, so a test with two capture cycles loads them in the first
+and observes them in the second. A single-capture test loses the stuck-at
+faults on their data and output pins, six nets and 12 faults, which is the
+coverage cost of the change. No test patterns were generated for it.
+
