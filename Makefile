@@ -325,3 +325,4 @@ include flow/power.mk
 include flow/fast.mk
 include flow/spare.mk
 include flow/align.mk
+include eco/align_bench.mk
