@@ -74,6 +74,13 @@ From release 1.1 the same checks run on the ECO's layout too
 patched RTL for the four-state simulation. The placement gate reads release
 1.0's placed database there, because the ECO starts from the routed one.
 Each check was seen failing on its planted fault on release 1.0's layout.
+The four-state and cell checks also run their bad inputs on every later
+release's own build, because those two read inputs that differ from
+release to release. ``check-reset-x-bad`` plants its fault in whichever
+``jc_regs.sv`` the run's file list holds, which is the patched copy from
+release 1.1 on, and ``tests/cases/cells_bad.tcl`` swaps LVT and then RVT
+cells to SLVT until 60 % of the cells are SLVT, so the fault crosses the
+35 % limit on any netlist. The swap prints the share it reached.
 
 Release 1.2 gets the same checks and the floorplan and scan check
 (``make power-checks``, results in ``build/power/checks``). Its flip-flops
@@ -92,6 +99,21 @@ them by that prefix alone and print their count (96 and 64, the second
 counting the plain flip-flops only). The clock-tree check counts them as
 sinks of ``clk_core``, which they are. The four-state reset check runs on
 the RTL, which has no spares. Nothing else is excused.
+
+Release 1.5 is a metal-only change of release 1.4 and gets the same checks
+on its layout (``make align-checks``, results in ``build/align/checks``),
+with release 1.5's patched RTL for the four-state simulation and release
+1.4's placed database for the placement gate and the floorplan check. The
+stage writes the spares it used to ``build/align/eco/used_spares.txt``
+(instance name first on each line), and ``SPARE_USED`` hands that list to
+the checks. The spare check then exempts the used spares from the tests
+for tied inputs, open outputs, clocks and scan nets, holds them to the cell
+and place they have in release 1.4's DEF (``SPARE_REFERENCE_DEF``) and to
+dont_touch, judges the group counts and the spacing rule on the unused
+spares alone, and prints the spares left of each kind. A tie net that the
+change left without loads is reported, not failed. The scan-shift check and
+the floorplan and scan check name each used spare flip-flop as a function
+flip-flop outside the scan chains instead of excusing it.
 
 Checks of the ECO and the release
 ---------------------------------
@@ -158,9 +180,14 @@ Checks of the ECO and the release
        cells (at most 12 loads each), outputs open, flip-flops clocked by
        ``clk_core`` alone and off the scan nets, dont_touch
      - ``check-spares-bad``: group ``SPARE_g2_1`` removed, input
-       ``SPARE_g5_2_NAND2x1_6/B`` left floating, and flip-flop
-       ``SPARE_g3_1_DFFHQNx1_22`` taken off its clock, each planted in the
-       check's own session and each reported
+       ``SPARE_g5_2_NAND2x1_6/B`` left floating, flip-flop
+       ``SPARE_g3_1_DFFHQNx1_22`` taken off its clock, a spare inverter's
+       output joined to a function net, a spare flip-flop's data on
+       ``scan_en``, dont_touch cleared on a spare and a tie net, the XOR2
+       spares of column 0 moved 30 um east (a removed group still meets the
+       spacing rule, because its neighbours cover it), and a used list with
+       a moved and an unknown spare, each planted in the check's own session
+       (``tests/cases/spares_bad_*.tcl``) and each reported
    * - ``spare-equiv``
      - release 1.4's routed netlist, spares, fill and scan included, against
        the patched RTL, clock gates read as enables
@@ -171,6 +198,34 @@ Checks of the ECO and the release
        where the registers of release 1.3's worst path and their sinks sit,
        and the Farrow regions laid out beside release 1.3
      - each stops on a group, register or bus that it does not find
+   * - ``align-model``, ``align-bench-test``
+     - release 1.5's reference model (the LMS reads the four ``CONTROL``
+       fields one cycle after the settings) and the bench's
+       ``control_align`` test on release 1.5's patched copy
+     - ``align-bench-bad``: the same test on release 1.4's RTL and model
+       must end in ``BENCH FAIL`` with updates of the old sign and the
+       fields at different latencies
+   * - ``align-equiv``
+     - release 1.5's routed netlist against its patched RTL in three proofs:
+       the RTL against its fresh synthesis, that against the sign-off
+       netlist, and that against the routed netlist, spares and scan
+       included, the last two with the registers paired by name
+     - ``align-equiv-bad``: release 1.4's routed netlist in place of the
+       routed one comes out NOT-EQUIVALENT, with the OR4 of the change
+       named as the suspect
+   * - ``align-timing``
+     - a report, not a check: setup at SS and hold at FF of the paths
+       through each used spare, with release 1.4's sign-off parasitics and
+       the stage's extraction of the rewired nets; it also times a trial
+       rewiring in a scratch folder
+     - stops on a spare without a timed path
+   * - route comparison in the metal-only stage (``scripts/route_diff.py``)
+     - the nets whose wires changed, the layers and vias they changed on,
+       and the DRC windows the changed wires cross; a net that the change
+       does not touch may not change, nor may the supply nets
+     - ``align-route-diff-bad``: one M5 wire of ``_09018_``, which the
+       change does not touch, moved by one track
+       (``tests/cases/route_diff_bad.sed``); the comparison names the net
    * - ``power-lef-compare``
      - release 1.2's abstract against release 1.1's: outline, pins, layers
        and shapes

@@ -178,3 +178,14 @@ align-picture:
 	  --spares $(ALIGN_USED) --nets $(ALIGN_DIR)/eco/reports/changed_nets.txt \
 	  --title "Release 1.5, the metal-only change on release 1.4" --out $(ALIGN_DIR)/layout_align.svg
 	magick $(ALIGN_DIR)/layout_align.svg -colors 256 PNG8:doc/layout_align.png
+
+# The route comparison on a layout with one wire of an untouched net moved
+# must fail and name that net.
+.PHONY: align-route-diff-bad
+align-route-diff-bad:
+	mkdir -p $(ALIGN_DIR)/route_diff_bad
+	sed -f tests/cases/route_diff_bad.sed $(align_final_dir)/$(DESIGN_NAME).def > $(ALIGN_DIR)/route_diff_bad/$(DESIGN_NAME).def
+	! cmp -s $(align_final_dir)/$(DESIGN_NAME).def $(ALIGN_DIR)/route_diff_bad/$(DESIGN_NAME).def
+	$(call expect_failure,python3 scripts/route_diff.py $(spare_final_dir)/$(DESIGN_NAME).def \
+	  $(ALIGN_DIR)/route_diff_bad/$(DESIGN_NAME).def --touched $(ALIGN_DIR)/eco/reports/touched_nets.txt,\
+	  $(ALIGN_DIR)/route_diff_bad/report.txt,^FAIL net _09018_ changed)
