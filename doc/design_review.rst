@@ -186,3 +186,45 @@ Second review
        from the clear's core cycle on survives, and the outcome changes
        once. The bench cannot see in which core cycle the design counts the
        event, so the check is relative
+
+Review of release 1.5's plan
+----------------------------
+
+The plan of the metal-only change (release 1.5) had two findings, both
+taken up before the stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - high
+     - Neither way's new paths exist on release 1.4, so ``lms-slack`` and
+       ``spare-budget`` cannot time them. Moving ``TERR_INVERT`` a cycle
+       earlier puts a ``clk_cfg`` path with 45 ps of uncertainty into the
+       update's sign, and delaying the other fields adds a ``clk_cfg`` to
+       ``clk_core`` path whose hold at FF the existing ones keep only about
+       25 ps of.
+     - Each way is made as a trial rewiring of release 1.4's final database
+       and its new paths are timed, setup at SS and hold at FF, with the
+       sign-off parasitics of release 1.4 (``make align-timing``). The way
+       whose new paths keep 10 ps is taken.
+     - r24: the first way misses setup by 202.7 to 250.3 ps; the second
+       keeps +157.2 ps of setup and +13.7 ps of hold on its new paths and
+       was taken. r25: the whole sign-off of the layout
+   * - E2
+     - medium
+     - Sign-off's DRC draws a sample of the die's windows that favours dense
+       signal wiring, and 36 seeds left 13 windows of release 1.4 undrawn.
+       A rule broken by a rerouted wire in an undrawn window would pass.
+     - The stage lists the windows that the changed wires cross, and seeded
+       DRC runs go on until each of them is drawn, with no cap on seeds.
+       Window 17,8, which no run of release 1.4 drew, is drawn too, or 40
+       seeds run.
+     - r25: windows 9,3 9,4 10,3 10,4 crossed, each drawn by at least two of
+       seeds 1 to 12 with no violation beyond the stock rules

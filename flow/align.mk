@@ -189,3 +189,26 @@ align-route-diff-bad:
 	$(call expect_failure,python3 scripts/route_diff.py $(spare_final_dir)/$(DESIGN_NAME).def \
 	  $(ALIGN_DIR)/route_diff_bad/$(DESIGN_NAME).def --touched $(ALIGN_DIR)/eco/reports/touched_nets.txt,\
 	  $(ALIGN_DIR)/route_diff_bad/report.txt,^FAIL net _09018_ changed)
+
+# tables of the integration notes for release 1.5
+.PHONY: align-integration-figures
+align-integration-figures:
+	$(align_views) integration-figures INTEGRATION_DOC=doc/integration/align \
+	  INTEGRATION_DB=$(align_final_dir)/$(DESIGN_NAME).odb INTEGRATION_DEF=$(align_final_dir)/$(DESIGN_NAME).def \
+	  INTEGRATION_SPEF=$(align_final_dir)/final.spef INTEGRATION_NETLIST=$(align_final_dir)/$(DESIGN_NAME).v \
+	  INTEGRATION_SIGNOFF=$(ALIGN_DIR)/signoff_full/report.json INTEGRATION_LIB=$(ALIGN_DIR)/views/handoff/$(DESIGN_NAME)_FF.lib
+
+# worst hold by kind of path at SS and FF, with the sign-off parasitics
+.PHONY: align-hold-report
+align-hold-report:
+	test -f $(ALIGN_DIR)/signoff_full/parasitics/SS.spef || { echo "no parasitics: run the release 1.5 sign-off first"; exit 1; }
+	mkdir -p $(ALIGN_DIR)/hold
+	for run in func_SS func_FF shift_SS shift_FF; do mode=$${run%_*}; corner=$${run#*_}; \
+	  sdc=$(FUNC_SDC); test $$mode = shift && sdc=constraints/bagan_jc_shift.sdc; \
+	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SPEF=$(ALIGN_DIR)/signoff_full/parasitics/SS.spef \
+	  STAGE_INPUT=$(align_final_dir)/$(DESIGN_NAME).odb SDC_FILE=$$sdc MACRO_LIB_FILES='$(macro_views)' \
+	  LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" \
+	    $(PNR_RUN_AT) 2 scripts/hold_report.tcl > $(ALIGN_DIR)/hold/$$run.txt 2>&1 || \
+	    { tail -5 $(ALIGN_DIR)/hold/$$run.txt; exit 1; }; \
+	  sed -n '/^mode/,/^all/p' $(ALIGN_DIR)/hold/$$run.txt; \
+	done

@@ -260,3 +260,26 @@ short record beside this table.
      - 0
      - 47,207 and 960 spare
      - 6,933
+   * - :doc:`r24_control_align_eco`
+     - a754cbf
+     - release 1.5's metal-only stage on release 1.4's routed database:
+       both ways timed on trial rewirings (the first misses by 202.7 to
+       250.3 ps), the stage with the cut nets' wires kept
+     - +157.2 (new paths), block +9.8 (router, 833.33 ps)
+     - 0
+     - +13.7 FF (new paths)
+     - 0
+     - 0
+     - 47,207 and 960 spare, 3 used
+     - 6,933
+   * - :doc:`r25_release_1_5_layout`
+     - 
+     - release 1.5's whole sign-off (SIGNOFF PASS, recorded), own checks,
+       equivalence, hand-off and the DRC windows that the change crosses
+     - +9.9 (sign-off, 833.33 ps)
+     - 0
+     - +11.0 FF (sign-off)
+     - 0
+     - 0
+     - 47,207 and 960 spare, 3 used
+     - 6,933

@@ -15,6 +15,29 @@ bagan_jc,setup_slack_ns,0.011564
 bagan_jc,synth_cells,41084
 bagan_jc,timed_endpoints,36023
 bagan_jc,wire_length_um,233560
+bagan_jc-align,bench_ck_latency_cycles,25
+bagan_jc-align,bench_control_align_bypass_latency_cycles,0
+bagan_jc-align,bench_control_align_enable_latency_cycles,0
+bagan_jc-align,bench_control_align_freeze_latency_cycles,0
+bagan_jc-align,bench_control_align_invert_latency_cycles,0
+bagan_jc-align,bench_jitter_removed_db,9.15
+bagan_jc-align,bench_polarity_jitter_removed_db,9.68
+bagan_jc-align,bench_samples_per_cycle,16
+bagan_jc-align,bench_terr_invert_freeze_latency_cycles,0
+bagan_jc-align,bench_terr_invert_latency_cycles,0
+bagan_jc-align,cell_area_um2,6933.05
+bagan_jc-align,core_area_um2,14637.4
+bagan_jc-align,die_area_um2,15764.6
+bagan_jc-align,excepted_endpoints,298
+bagan_jc-align,exceptions,11
+bagan_jc-align,hold_slack_ns,0.011028
+bagan_jc-align,max_delays_ns,0.5
+bagan_jc-align,period_ns,0.83333
+bagan_jc-align,power_mw,59.5965
+bagan_jc-align,setup_slack_ns,0.009876
+bagan_jc-align,synth_cells,40757
+bagan_jc-align,timed_endpoints,36153
+bagan_jc-align,wire_length_um,239567
 bagan_jc-fast,bench_ck_latency_cycles,25
 bagan_jc-fast,bench_jitter_removed_db,9.15
 bagan_jc-fast,bench_polarity_jitter_removed_db,9.68

@@ -1,7 +1,8 @@
 # Checks run on every landing. Each step is a make target so that a failure
 # names itself; `make ci` runs them all and stops at none.
 
-CI_STEPS = ci-model ci-unit ci-bench eco-model eco-bench eco-bench-bad eco-equiv ci-sync-random ci-sync-random-bad place \
+CI_STEPS = ci-model ci-unit ci-bench eco-model eco-bench eco-bench-bad eco-equiv align-model align-bench-test align-bench-bad \
+           ci-sync-random ci-sync-random-bad place \
            check-floorplan check-floorplan-bad \
            check-floorplan-fit-bad \
            check-place check-place-bad check-reset-x check-reset-x-bad ci-equiv ci-early
