@@ -92,18 +92,25 @@ align-timing: $(FAST_SYNTH_NETLIST)
 	python3 scripts/spef_subset.py $(ALIGN_DIR)/eco/eco.spef $(ALIGN_DIR)/eco/routed_nets.txt $(ALIGN_DIR)/eco/touched.spef
 	$(align_make) align-timing-run
 
+# With ALIGN_CHANGE_SPEF empty and the sign-off parasitics of release 1.5
+# itself, the same figures come from sign-off's extraction alone:
+# make align-timing-run FLOW_VARIANT=align ALIGN_SIGNOFF_SPEF=build/align/signoff_full/parasitics
+# ALIGN_CHANGE_SPEF= ALIGN_TIMING=build/align/timing_signoff.txt
+ALIGN_CHANGE_SPEF ?= $(ALIGN_DIR)/eco/touched.spef
+ALIGN_TIMING      ?= $(ALIGN_DIR)/timing.txt
+
 align-timing-run:
-	rm -f $(ALIGN_DIR)/timing.txt
+	rm -f $(ALIGN_TIMING)
 	for run in setup:SS hold:FF; do check=$${run%:*}; corner=$${run#*:}; \
 	  TIMING_CHECK=$$check TIMING_CORNER=$$corner TIMING_SDC=$(FUNC_SDC) STAGE_INPUT=$(ALIGN_DIR)/eco/eco.odb \
-	  TIMING_SPEF=$(ALIGN_SIGNOFF_SPEF)/$$corner.spef TIMING_CHANGE_SPEF=$(ALIGN_DIR)/eco/touched.spef \
+	  TIMING_SPEF=$(ALIGN_SIGNOFF_SPEF)/$$corner.spef TIMING_CHANGE_SPEF=$(ALIGN_CHANGE_SPEF) \
 	  TIMING_SPARES=$(ALIGN_DIR)/eco/used_spares.txt MACRO_LIB_FILES='$(macro_views)' \
 	  LIB_FILES="$$(echo '$(LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" \
-	    $(PNR_RUN_AT) 2 scripts/align_timing.tcl > $(ALIGN_DIR)/timing_$$corner.log 2>&1 || \
-	    { tail -5 $(ALIGN_DIR)/timing_$$corner.log; exit 1; }; \
-	  grep -E '^(align|block) ' $(ALIGN_DIR)/timing_$$corner.log >> $(ALIGN_DIR)/timing.txt; \
+	    $(PNR_RUN_AT) 2 scripts/align_timing.tcl > $(ALIGN_TIMING:.txt=)_$$corner.log 2>&1 || \
+	    { tail -5 $(ALIGN_TIMING:.txt=)_$$corner.log; exit 1; }; \
+	  grep -E '^(align|block) ' $(ALIGN_TIMING:.txt=)_$$corner.log >> $(ALIGN_TIMING); \
 	done
-	cat $(ALIGN_DIR)/timing.txt
+	cat $(ALIGN_TIMING)
 
 # Netlist of the patched RTL for sign-off: release 1.3's synthesis netlist
 # with the layout's rewiring, the used spares added under their names. A

@@ -273,7 +273,7 @@ short record beside this table.
      - 47,207 and 960 spare, 3 used
      - 6,933
    * - :doc:`r25_release_1_5_layout`
-     - 
+     - 8020d61
      - release 1.5's whole sign-off (SIGNOFF PASS, recorded), own checks,
        equivalence, hand-off and the DRC windows that the change crosses
      - +9.9 (sign-off, 833.33 ps)

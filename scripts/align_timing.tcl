@@ -7,7 +7,9 @@ source flow/setup.tcl
 
 read_sdc $::env(TIMING_SDC)
 read_spef $::env(TIMING_SPEF)
-read_spef $::env(TIMING_CHANGE_SPEF)
+if {$::env(TIMING_CHANGE_SPEF) ne ""} {
+  read_spef $::env(TIMING_CHANGE_SPEF)
+}
 if {[file exists tools/pnr_readback.tcl]} {
   source tools/pnr_readback.tcl
 }
