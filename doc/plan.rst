@@ -1367,7 +1367,9 @@ The first way puts a ``clk_cfg`` path, with its 45 ps of uncertainty, a
 weak inverter across from ``u_regs`` and a spare XOR2, in front of the
 sign's buffer tree, which already was the tightest path of each lane
 (+20.5 to +27.7 ps). It misses by more than 200 ps and cannot be mended in
-metal. The second way was taken. The three bits meet the estimate flag in
+metal. The second way was taken, and on release 1.5's own sign-off
+parasitics (run r25) its new paths keep +163.6 ps of setup and +13.0 ps of
+hold. The three bits meet the estimate flag in
 one OR4 (``_47668_``) that feeds all four filters, so each of its three
 ``CONTROL`` inputs moves to a spare flip-flop of the group nearest to it
 (``SPARE_g4_1``, 11 to 13 um away). Each flip-flop takes the bit in the
