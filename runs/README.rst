@@ -283,3 +283,14 @@ short record beside this table.
      - 0
      - 47,207 and 960 spare, 3 used
      - 6,933
+   * - :doc:`r26_release_1_5`
+     - 8020d61
+     - release 1.5's release run: ``make signoff`` from a clean checkout and
+       ``--release`` for six configurations, all PASS
+     - +9.9 (sign-off, 833.33 ps)
+     - 0
+     - +11.0 FF (sign-off)
+     - 0
+     - 0
+     - 47,207 and 960 spare, 3 used
+     - 6,933
