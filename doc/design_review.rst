@@ -226,5 +226,6 @@ taken up before the stage was written.
        DRC runs go on until each of them is drawn, with no cap on seeds.
        Window 17,8, which no run of release 1.4 drew, is drawn too, or 40
        seeds run.
-     - r25: windows 9,3 9,4 10,3 10,4 crossed, each drawn by at least two of
-       seeds 1 to 12 with no violation beyond the stock rules
+     - r25: windows 9,3 9,4 10,3 10,4 crossed, drawn by 9 to 22 of seeds 1
+       to 40 each, with no marker beyond the stock rules; window 17,8 drawn
+       by none, so the 40 seeds ran

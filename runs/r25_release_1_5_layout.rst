@@ -94,3 +94,32 @@ view comparison (100 figures) pass, and the LEF equals release 1.4's in
 outline and all 496 signal pins. ``make align-sdc-readback`` passes 72 of
 72 figures, and ``make align-table-range`` finds no arc above its tables at
 SS, TT or FF (36,721 below at SS, listed only).
+
+DRC windows
+-----------
+
+The stage's route comparison lists the windows of sign-off's 18 by 9 grid
+that the changed wires cross: 9,3 9,4 10,3 and 10,4. Seeded ``drc`` runs on
+release 1.5 (``make drc-windows DRC_CONFIG=bagan_jc-align``, seeds 1 to 40,
+3 cores each, never beside a whole sign-off) drew each of them, and no run
+found a marker beyond the rules that stock blocks break:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - seeds that drew it
+   * - 9,3
+     - 1, 5, 6, 8, 9, 11, 12, 14, 15 and 33 (10 runs)
+   * - 9,4
+     - 1, 4, 10, 12, 16, 21, 26, 27 and 37 (9 runs)
+   * - 10,3
+     - 3, 7, 12, 14, 17 and 9 more (14 runs)
+   * - 10,4
+     - 1, 4, 7, 8, 11 and 17 more (22 runs)
+
+The 40 seeds and sign-off's own draw (run r25's whole sign-off) checked
+150 of the 162 windows.
+Window 17,8 (2,015 cells, north-east corner) was drawn by none of them, as
+on release 1.4, so the 40 seeds stand for it; the change's wires lie some
+more than 50 um from it. The windows left unchecked are 0,1 3,2 4,2 5,2 6,2 3,6 5,6 5,7 6,7 0,8 5,8 and 17,8.
