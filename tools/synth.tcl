@@ -13,6 +13,7 @@ set options [dict create \
     clock_gate {} \
     clock_gate_bits 0 \
     hints {} \
+    macros {fakeregfile_32x46 fakeregfile_64x64} \
     keep_registers 1 \
     after {}]
 foreach {name value} $argv {
@@ -40,13 +41,17 @@ foreach vt [dict get $options vts] {
         $library_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $library_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $library_dir/fakeregfile_32x46.lib $library_dir/fakeregfile_64x64.lib
+foreach macro [dict get $options macros] {
+    read_liberty $library_dir/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt [dict get $options vts] {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_32x46.lef $platform/lef/fakeregfile_64x64.lef
+foreach macro [dict get $options macros] {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # cells
