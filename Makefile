@@ -193,7 +193,7 @@ check-floorplan-fit-bad: $(SYNTH_NETLIST)
 
 # Sign-off reads the macros' timing from run-time copies without the kit's
 # placeholder internal power; scripts/macro_views.py says why.
-macro_views = $(BUILD)/macros/fakeregfile_32x46.lib $(BUILD)/macros/fakeregfile_64x64.lib
+macro_views = $(foreach cell,$(EB_CELL) $(DB_CELL),$(BUILD)/macros/$(cell).lib)
 
 $(BUILD)/macros/%.lib: scripts/macro_views.py
 	mkdir -p $(@D)
@@ -325,4 +325,5 @@ include flow/power.mk
 include flow/fast.mk
 include flow/spare.mk
 include flow/align.mk
+include flow/long_reach.mk
 include eco/align_bench.mk

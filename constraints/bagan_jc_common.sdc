@@ -31,8 +31,8 @@ set_timing_derate -late -net_delay 1.05
 
 # The register-file macros have a typical view only, so their delays get 10%
 # each way to stand in for the slow and fast corners.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # port drivers and loads
 # Data inputs are driven by a small buffer in the neighbouring block and the

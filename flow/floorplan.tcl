@@ -119,7 +119,7 @@ foreach lane {xi xq ck yi yq} {
 }
 
 # delay buffers, north pair and south pair
-set db_cell fakeregfile_64x64
+set db_cell $::env(DB_CELL)
 set db_master [[ord::get_db] findMaster $db_cell]
 set db_width [microns [$db_master getWidth]]
 set db_height [microns [$db_master getHeight]]

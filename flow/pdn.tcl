@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each macro reach them, and an M7 pair over it joins the mesh above. The
 # grids' halo stays inside the rows' own, or the rails next to a macro lose
 # their vias up.
-foreach cell {fakeregfile_32x46 fakeregfile_64x64} {
+foreach cell [list $::env(EB_CELL) $::env(DB_CELL)] {
   set width [expr {double([[[ord::get_db] findMaster $cell] getWidth]) / $dbu}]
   set m7_pitch [expr {floor($width / 0.064) * 0.064}]
   set m7_spacing [expr {$m7_pitch / 2.0 - 0.544}]

@@ -7,16 +7,16 @@ export ASAP7_USE_VT    ?= RVT LVT SLVT
 
 export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF           = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
-export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export EB_CELL          = fakeregfile_32x46
+export DB_CELL          = fakeregfile_64x64
+export ADDITIONAL_LEFS  = $(foreach cell,$(EB_CELL) $(DB_CELL),$(PLATFORM_DIR)/lef/$(cell).lef)
 
 # Slow corner only: placement is judged at SS, and the hold corner joins with the clock tree.
 lib_groups              = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
                           OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
                           SEQ_%_SS_nldm_220123.lib
 export LIB_FILES        = $(foreach vt,$(ASAP7_USE_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(lib_groups))))
-export MACRO_LIB_FILES ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export MACRO_LIB_FILES ?= $(foreach cell,$(EB_CELL) $(DB_CELL),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
