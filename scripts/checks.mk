@@ -43,6 +43,10 @@ expect_failure = ! $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 
 # scan shift through every chain of the stitched netlist
 scan_dir     = $(CHECK_DIR)/scan
+
+# macro models and the top of the layout under check
+check_macro_models = $(foreach cell,$(EB_CELL) $(DB_CELL),models/$(cell).v)
+check_top_define   = $(if $(filter-out bagan_jc,$(DESIGN_NAME)),+define+DUT_TOP=$(DESIGN_NAME))
 scan_models  = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
                $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
@@ -51,7 +55,7 @@ check-scan-shift:
 	rm -rf $(scan_dir) && mkdir -p $(scan_dir)
 	python3 scripts/scan_chains.py prepare --netlist $(CHECK_NETLIST) --chains "$(SCAN_CHAINS)" \
 	  --spare-prefix "$(SPARE_PREFIX)" $(if $(SPARE_USED),--spare-used $(SPARE_USED)) --models $(scan_models) --out $(scan_dir)
-	printf '%s\n' $(scan_models) $(scan_dir)/cells_vt.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v \
+	printf '%s\n' $(scan_models) $(scan_dir)/cells_vt.v $(check_macro_models) $(check_top_define) \
 	  $(CHECK_NETLIST) $(scan_dir)/scan_chains_pkg.sv scripts/scan_shift_tb.sv > $(scan_dir)/sim.f
 	$(call SIM_NETLIST_RUN,$(scan_dir)/sim.f,scan_shift_tb) > $(scan_dir)/sim.log 2>&1 || \
 	  { tail -20 $(scan_dir)/sim.log; exit 1; }
@@ -72,7 +76,7 @@ RESET_X_SEED ?= 1
 
 check-reset-x:
 	mkdir -p $(reset_x_dir)
-	printf '%s\n' models/fakeregfile_32x46.v models/fakeregfile_64x64.v $(reset_x_rtl) \
+	printf '%s\n' $(check_macro_models) $(check_top_define) $(reset_x_rtl) \
 	  scripts/reset_x_tb.sv > $(reset_x_dir)/sim.f
 	$(call SIM_RTL_RUN,$(reset_x_dir)/sim.f,reset_x_tb,+seed=$(RESET_X_SEED)) 2>&1 | tee $(reset_x_dir)/sim.log; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -174,9 +178,10 @@ check-spares:
 	  SPARE_CHECK_FAULT=$(SPARE_CHECK_FAULT) $(CHECK_RUN) scripts/check_spares.tcl 2>&1 | tee $(spares_dir)/spares.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# $(call spare_fault,NAME,EXPECTED) runs the check with
-# tests/cases/spares_bad_NAME.tcl planted and no used list of the caller's.
-spare_fault = $(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_USED= \
+# $(call spare_fault,NAME,EXPECTED[,USED]) runs the check with
+# tests/cases/spares_bad_NAME.tcl planted and the used list USED, which is
+# none unless given.
+spare_fault = $(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_USED=$(3) \
   SPARE_CHECK_FAULT=tests/cases/spares_bad_$(1).tcl spares_dir=$(CHECK_DIR)/bad/spares_$(1),$(CHECK_DIR)/bad/spares_$(1).txt,$(2))
 
 check-spares-bad:
@@ -193,3 +198,9 @@ check-spares-bad:
 	$(call spare_fault,used,^FAIL used $(SPARE_PREFIX)g5_1_DFFHQNx1_22 moved)
 	grep -q '^FAIL used $(SPARE_PREFIX)g8_0_INVx2_0 is not an instance' $(CHECK_DIR)/bad/spares_used.txt || \
 	  { echo "the unknown used spare was not reported"; exit 1; }
+	$(call spare_fault,used_floating,^FAIL used $(SPARE_PREFIX)g1_1_BUFx2_4/A floating .no net.,$(SPARE_USED))
+	grep -q '^FAIL used $(SPARE_PREFIX)g1_1_BUFx2_5/A floating on .*which has no driver' $(CHECK_DIR)/bad/spares_used_floating.txt || \
+	  { echo "the undriven input net was not reported"; exit 1; }
+	$(call spare_fault,used_unloaded,^FAIL used $(SPARE_PREFIX)g1_1_BUFx2_4/Y unloaded .no net.,$(SPARE_USED))
+	grep -q '^FAIL used $(SPARE_PREFIX)g1_1_BUFx2_5/Y unloaded on .*which has no load and no port' $(CHECK_DIR)/bad/spares_used_unloaded.txt || \
+	  { echo "the unloaded output net was not reported"; exit 1; }

@@ -1,4 +1,8 @@
 // Four-state check that no output of bagan_jc is unknown once the resets end
+
+`ifndef DUT_TOP
+`define DUT_TOP bagan_jc
+`endif
 `timescale 1ps / 1ps
 
 module reset_x_tb;
@@ -57,7 +61,7 @@ module reset_x_tb;
   wire         s_axi_rvalid;
   wire  [7:0]  scan_out;
 
-  bagan_jc dut (
+  `DUT_TOP dut (
       .clk_core     (clk_core),
       .clk_cfg      (clk_cfg),
       .clk_adc_x    (clk_adc_x),

@@ -1,4 +1,8 @@
 // Scan shift through every chain of the stitched netlist
+
+`ifndef DUT_TOP
+`define DUT_TOP bagan_jc
+`endif
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -12,7 +16,7 @@ module scan_shift_tb;
   wire  [7:0] scan_out;
 
   // shift mode, resets inactive, functional inputs idle
-  bagan_jc dut (
+  `DUT_TOP dut (
       .clk_core     (clocks[0]),
       .clk_cfg      (clocks[1]),
       .clk_adc_x    (clocks[2]),
