@@ -115,6 +115,22 @@ change left without loads is reported, not failed. The scan-shift check and
 the floorplan and scan check name each used spare flip-flop as a function
 flip-flop outside the scan chains instead of excusing it.
 
+The spare check also looks at how each used spare is wired. Every input,
+the clock pin included, must be on a net with a driver (a cell output or an
+input port), and every output must be on a net with at least one load or a
+port. A pin with no net fails as well. Two bad inputs plant these faults on
+the spare buffers ``SPARE_g1_1_BUFx2_4`` and ``SPARE_g1_1_BUFx2_5``, which
+they add to the release's own used list, so that nothing else fails.
+``tests/cases/spares_bad_used_floating.tcl`` gives each buffer one load of
+a nearby function net and leaves one input without a net and the other on
+a net that nothing drives. ``tests/cases/spares_bad_used_unloaded.tcl``
+feeds both buffers from a function net and leaves one output without a net
+and the other on an empty net. ``check-spares-bad`` expects both faults of
+each in the report. Note that ``spares_bad_used.tcl`` lists two spares that
+it does not wire, so their outputs are now reported as unloaded too. A
+block without a reference layout (``SPARE_REFERENCE_DEF`` empty) runs the
+bad inputs against the checked layout's own DEF.
+
 Checks of the ECO and the release
 ---------------------------------
 
@@ -178,15 +194,17 @@ Checks of the ECO and the release
        and counts, every function cell within ``SPARE_MAX_DISTANCE``
        (25 um) of a spare of each kind, data inputs on the group's own tie
        cells (at most 12 loads each), outputs open, flip-flops clocked by
-       ``clk_core`` alone and off the scan nets, dont_touch
+       ``clk_core`` alone and off the scan nets, dont_touch, and each used
+       spare with its inputs driven and its outputs loaded
      - ``check-spares-bad``: group ``SPARE_g2_1`` removed, input
        ``SPARE_g5_2_NAND2x1_6/B`` left floating, flip-flop
        ``SPARE_g3_1_DFFHQNx1_22`` taken off its clock, a spare inverter's
        output joined to a function net, a spare flip-flop's data on
        ``scan_en``, dont_touch cleared on a spare and a tie net, the XOR2
        spares of column 0 moved 30 um east (a removed group still meets the
-       spacing rule, because its neighbours cover it), and a used list with
-       a moved and an unknown spare, each planted in the check's own session
+       spacing rule, because its neighbours cover it), a used list with
+       a moved and an unknown spare, and used spare buffers with a floating
+       input or an unloaded output, each planted in the check's own session
        (``tests/cases/spares_bad_*.tcl``) and each reported
    * - ``spare-equiv``
      - release 1.4's routed netlist, spares, fill and scan included, against

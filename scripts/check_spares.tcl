@@ -1,4 +1,4 @@
-# Spare cell groups of a layout: presence, spacing, ties, open outputs, scan and clocks
+# Spare cell groups of a layout: presence, spacing, ties, open outputs, scan, clocks and used spares
 
 source flow/setup.tcl
 
@@ -115,6 +115,16 @@ proc net_drivers {net} {
   return $drivers
 }
 
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] in {INPUT INOUT} && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  return $loads
+}
+
 # instance classes
 set spares {}
 set ties {}
@@ -226,6 +236,30 @@ if {[llength $used_insts]} {
     }
   }
 }
+
+# A used spare must have every input driven and every output loaded.
+set used_pins 0
+foreach inst $used_insts {
+  foreach iterm [input_pins $inst] {
+    incr used_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fault used "[pin_name $iterm] floating (no net)"
+    } elseif {[llength [net_drivers $net]] == 0} {
+      fault used "[pin_name $iterm] floating on [$net getName], which has no driver"
+    }
+  }
+  foreach iterm [output_pins $inst] {
+    incr used_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fault used "[pin_name $iterm] unloaded (no net)"
+    } elseif {[llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      fault used "[pin_name $iterm] unloaded on [$net getName], which has no load and no port"
+    }
+  }
+}
+
 proc is_used {inst} {
   return [dict exists $::used [$inst getName]]
 }
@@ -507,6 +541,7 @@ puts [format "spacing limit %s um to the nearest spare of each kind, scan nets %
 # spares left
 if {$used_file ne ""} {
   puts "used spares [llength $used_insts] from $used_file, exempt from the input, output, clock and scan tests"
+  puts "used spare pins $used_pins, each input driven and each output loaded or on a port"
   foreach inst $used_insts {
     puts "  [$inst getName] [[$inst getMaster] getName]"
   }

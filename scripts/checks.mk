@@ -180,9 +180,12 @@ check-spares:
 
 # $(call spare_fault,NAME,EXPECTED[,USED]) runs the check with
 # tests/cases/spares_bad_NAME.tcl planted and the used list USED, which is
-# none unless given.
+# none unless given. A block with no reference layout (SPARE_REFERENCE_DEF
+# empty) compares the planted used spares with the checked layout's own DEF.
+spare_fault_reference = $(or $(SPARE_REFERENCE_DEF),$(basename $(CHECK_DB)).def)
 spare_fault = $(call expect_failure,$(MAKE) --no-print-directory check-spares SPARE_USED=$(3) \
-  SPARE_CHECK_FAULT=tests/cases/spares_bad_$(1).tcl spares_dir=$(CHECK_DIR)/bad/spares_$(1),$(CHECK_DIR)/bad/spares_$(1).txt,$(2))
+  SPARE_REFERENCE_DEF=$(spare_fault_reference) SPARE_CHECK_FAULT=tests/cases/spares_bad_$(1).tcl \
+  spares_dir=$(CHECK_DIR)/bad/spares_$(1),$(CHECK_DIR)/bad/spares_$(1).txt,$(2))
 
 check-spares-bad:
 	mkdir -p $(CHECK_DIR)/bad
