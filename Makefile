@@ -326,4 +326,5 @@ include flow/fast.mk
 include flow/spare.mk
 include flow/align.mk
 include flow/long_reach.mk
+include scripts/ir_trial.mk
 include eco/align_bench.mk

@@ -26,6 +26,7 @@ $(LR_SRC)/rtl/files.f: $(LR_DIR)/src.sha
 	sed -i 's|^rtl/|$(LR_SRC)/rtl/|' $@
 
 include tools/lr_synth.mk
+include derivative/long_reach/bench.mk
 
 # layout
 lr_make = $(MAKE) --no-print-directory BUILD=$(LR_DIR) FLOW_VARIANT=$(LR) \
@@ -75,3 +76,15 @@ lr-integration-figures:
 # layout and clock-tree pictures
 lr-layout-picture:
 	$(lr_make) layout-picture LAYOUT_PICTURE=doc/layout_long_reach.png CLOCK_PICTURE=doc/clock_trees_long_reach.png
+
+# East-west demand through the delay buffers' column, on a placed database
+# (BAND_DB), against the middle band's tracks
+BAND_DB ?= $(LR_DIR)/place/placed.odb
+BAND_CELL ?= fakeregfile_128x64
+BAND_REPORT ?= $(LR_DIR)/band_demand.txt
+
+.PHONY: lr-band-demand
+lr-band-demand:
+	mkdir -p $(dir $(BAND_REPORT))
+	STAGE_INPUT=$(BAND_DB) DB_CELL=$(BAND_CELL) $(PNR_RUN_AT) 2 scripts/band_demand.tcl > $(BAND_REPORT) 2>&1 || { tail -5 $(BAND_REPORT); exit 1; }
+	grep '^band' $(BAND_REPORT)

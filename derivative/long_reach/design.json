@@ -82,12 +82,14 @@
       "build/long_reach/src/tb/bagan_jc_tb.sv"
     ],
     "inc": [
-      "build/long_reach/src/tb"
+      "build/long_reach/src/tb",
+      "derivative/long_reach"
     ],
     "data": [
       "tests/cases/bench",
       "tests/cases/terr_invert",
-      "tests/cases/control_align"
+      "tests/cases/control_align",
+      "tests/cases/long_reach"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,
@@ -103,7 +105,14 @@
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=status",
       "+test=terr_invert",
-      "+test=control_align"
+      "+test=control_align",
+      "+test=lr_delay_limits",
+      "+test=lr_delay_sweep",
+      "+test=lr_delay_change",
+      "+test=lr_lag160",
+      "+test=lr_lead",
+      "+test=control_align_random +seed=1",
+      "+test=control_align_random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",
