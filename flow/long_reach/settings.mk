@@ -5,6 +5,9 @@ include flow/spare/settings.mk
 
 export DESIGN_NAME      = bagan_jc_lr
 export DB_CELL          = fakeregfile_128x64
+# Set here in full, because a parent make exports bagan_jc's list and the
+# base settings take the environment's value first.
+export MACRO_LIB_FILES  = $(foreach cell,$(EB_CELL) $(DB_CELL),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
 
 # floorplan
 # The outline is sized from the derivative's own netlist, 53 % at 2:1, and
