@@ -23,7 +23,7 @@ all: place
 floorplan_files = $(SYNTH_NETLIST) $(sdc_files) flow/setup.tcl flow/floorplan.tcl $(PIN_PLACEMENT)
 floorplan_vars  = PNR_RUN DESIGN_NAME PLATFORM_DIR ASAP7_USE_VT MACRO_LIB_FILES DONT_USE_CELLS \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_SITE \
-                  DIE_AREA CORE_AREA PIN_PLACEMENT FLOORPLAN_MAX_UTILIZATION CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO \
+                  DIE_AREA CORE_AREA PIN_PLACEMENT PIN_RESPACE FLOORPLAN_MAX_UTILIZATION CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO \
                   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH EB_STAGGER DB_CHANNEL DB_POSITION \
                   TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V SCAN_FLOP_SWAP FARROW_REGIONS FARROW_REGION_WEST FARROW_REGION_LOGIC
 floorplan_after =
@@ -66,7 +66,8 @@ route_after = groute
 
 eco_files = $(late_files) flow/eco.tcl flow/vt_recovery.tcl $(wildcard tools/pnr_eco.tcl)
 eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER ECO_ROUNDS \
-            POWER_RECOVERY POWER_SETUP_MARGIN MACRO_PIN_SLEW MACRO_PIN_BUFFER
+            POWER_RECOVERY POWER_SETUP_MARGIN MACRO_PIN_SLEW MACRO_PIN_BUFFER \
+            ECO_CLOCK_DELAY ECO_CLOCK_DELAY_BUFFER ECO_CLOCK_DELAY_ROOM
 eco_after = route
 
 final_files = $(late_files) flow/finish.tcl
@@ -210,8 +211,9 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 # Whole sign-off from the sources: release 1.0, the ECO on its routed
 # database (release 1.1), the gated layout (release 1.2), its 1.2 GHz
 # grade (release 1.3), that grade with spare cells (release 1.4) and the
-# metal-only change on it (release 1.5), the own checks on the six layouts
-# with their bad inputs, the netlists' equivalence, and the six
+# metal-only change on it (release 1.5), the long-reach derivative
+# bagan_jc_lr, the own checks on the seven layouts with their bad inputs,
+# the netlists' equivalence, the derivative's bench, and the seven
 # configurations. The steps run one after the other, never beside each
 # other or beside a seeded DRC run, with pinned thread counts, so that the
 # machine's memory bounds no step. Each step prints its wall time and the
@@ -230,6 +232,7 @@ signoff:
 	$(call signoff_step,release-1.3-layout,$(MAKE) --no-print-directory fast-layout)
 	$(call signoff_step,release-1.4-layout,$(MAKE) --no-print-directory spare-layout)
 	$(call signoff_step,release-1.5-layout,$(MAKE) --no-print-directory align-layout align-synth)
+	$(call signoff_step,lr-1.0-layout,$(MAKE) --no-print-directory lr-layout)
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad)
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
 	$(call signoff_step,power-checks,$(MAKE) --no-print-directory power-checks)
@@ -240,12 +243,17 @@ signoff:
 	$(call signoff_step,spare-equiv,$(MAKE) --no-print-directory spare-equiv spare-equiv-bad)
 	$(call signoff_step,align-checks,$(MAKE) --no-print-directory align-checks)
 	$(call signoff_step,align-equiv,$(MAKE) --no-print-directory align-equiv align-equiv-bad)
+	$(call signoff_step,lr-checks,$(MAKE) --no-print-directory lr-checks)
+	$(call signoff_step,lr-equiv,$(MAKE) --no-print-directory lr-equiv lr-equiv-bad)
+	$(call signoff_step,lr-bench,$(MAKE) --no-print-directory lr-bench lr-bench-160-bad lr-delay-change-bad lr-align-random-1.5)
+	$(call signoff_step,lr-handoff,$(MAKE) --no-print-directory lr-handoff-checks lr-pin-order lr-pin-order-bad)
 	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
 	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_ECO_THREADS) --out $(ECO_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.2,signoff run signoff/$(DESIGN_NAME)-power.toml -j $(SIGNOFF_THREADS) --out $(POWER_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.3,signoff run signoff/$(DESIGN_NAME)-fast.toml -j $(SIGNOFF_THREADS) --out $(FAST_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.4,signoff run signoff/$(DESIGN_NAME)-spare.toml -j $(SIGNOFF_THREADS) --out $(SPARE_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.5,signoff run signoff/$(DESIGN_NAME)-align.toml -j $(SIGNOFF_THREADS) --out $(ALIGN_DIR)/signoff_full)
+	$(call signoff_step,signoff-lr-1.0,signoff run signoff/$(LR_TOP).toml -j $(SIGNOFF_THREADS) --out $(LR_DIR)/signoff_full)
 	$(call signoff_step,fast-table-range,$(MAKE) --no-print-directory fast-table-range)
 	$(call signoff_step,spare-table-range,$(MAKE) --no-print-directory spare-table-range)
 	$(call signoff_step,align-table-range,$(MAKE) --no-print-directory align-table-range)

@@ -46,10 +46,46 @@ if {$::env(MACRO_PIN_SLEW) > 0} {
   puts "eco: $buffered register-file pins buffered"
 }
 
+# Late clock at named registers
+# A register matching ECO_CLOCK_DELAY whose own paths out keep
+# ECO_CLOCK_DELAY_ROOM (ps) gets its clock through one more buffer, which
+# moves its capture edge later. One buffer on each clock net drives all of
+# that net's chosen registers.
+set delayed 0
+if {[info exists ::env(ECO_CLOCK_DELAY)] && [llength $::env(ECO_CLOCK_DELAY)] > 0} {
+  set loads [dict create]
+  set cells {}
+  foreach pattern $::env(ECO_CLOCK_DELAY) {
+    set found [get_cells $pattern]
+    if {[llength $found] == 0} {
+      error "eco: no register matches $pattern"
+    }
+    lappend cells {*}$found
+  }
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+    set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    if {$room < $::env(ECO_CLOCK_DELAY_ROOM)} {
+      puts "eco: $name keeps [format %.1f $room] ps on its own paths out, clock not delayed"
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    puts "eco: $name keeps [format %.1f $room] ps on its own paths out, clock delayed"
+  }
+  dict for {net pins} $loads {
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_BUFFER) -load_pins $pins -buffer_name eco_clock_delay \
+      -net_name eco_clock_delay_net
+    incr delayed
+  }
+  puts "eco: $delayed clock nets with a delay buffer"
+}
+
 # Each round repairs on extracted wires, lets the global router follow the
 # moved and new cells, and routes only what changed.
 tool_hook eco
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($buffered > 0 && $round == 1 || [failing])} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($buffered + $delayed > 0 && $round == 1 || [failing])} {incr round} {
   puts "eco: round $round"
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -181,7 +181,47 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
 # pins
 # The frozen pin file holds every pin at its signed-off position. Without
 # it, the pins are placed by the rules below.
-if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+if {[info exists ::env(PIN_RESPACE)] && $::env(PIN_RESPACE) ne ""} {
+  # Another outline's frozen pins, spread over this one: each pin keeps its
+  # edge, layer and track offset, and its place along the edge scales with
+  # the edge's length, so the order stays that of the frozen file.
+  lassign $::env(PIN_RESPACE) pin_file old_width old_height
+  set scale_x [expr {$die_x1 / $old_width}]
+  set scale_y [expr {$die_y1 / $old_height}]
+  set pitch 0.048
+  proc respace {value scale pitch} {
+    set offset [expr {fmod($value, $pitch)}]
+    return [expr {$offset + round(($value * $scale - $offset) / $pitch) * $pitch}]
+  }
+  set file [open $pin_file]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} \
+          $line -> name layer x y width height]} {
+      continue
+    }
+    if {$x < 1.0} {
+      set y [respace $y $scale_y $pitch]
+    } elseif {$x > $old_width - 1.0} {
+      set x [expr {$die_x1 - ($old_width - $x)}]
+      set y [respace $y $scale_y $pitch]
+    } elseif {$y > $old_height - 1.0} {
+      set y [expr {$die_y1 - ($old_height - $y)}]
+      set x [respace $x $scale_x $pitch]
+    } else {
+      set x [respace $x $scale_x $pitch]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr count
+  }
+  close $file
+  puts "floorplan: $count pins of $pin_file spread by [format %.4f $scale_x] x [format %.4f $scale_y]"
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "floorplan: port [$bterm getName] has no position in $pin_file"
+    }
+  }
+} elseif {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
   source $::env(PIN_PLACEMENT)
   foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} {

@@ -88,3 +88,21 @@ lr-band-demand:
 	mkdir -p $(dir $(BAND_REPORT))
 	STAGE_INPUT=$(BAND_DB) DB_CELL=$(BAND_CELL) $(PNR_RUN_AT) 2 scripts/band_demand.tcl > $(BAND_REPORT) 2>&1 || { tail -5 $(BAND_REPORT); exit 1; }
 	grep '^band' $(BAND_REPORT)
+
+# The abstract's pins on bagan_jc's edges in bagan_jc's order, and once with
+# two clock pins swapped, which must fail
+LR_PIN_REFERENCE = --reference flow/pins.tcl --reference-die $(wordlist 3,4,$(DIE_AREA))
+
+.PHONY: lr-pin-order lr-pin-order-bad
+lr-pin-order:
+	python3 scripts/pin_edges.py $(LR_DIR)/handoff/$(LR_TOP).lef $(LR_PIN_REFERENCE)
+
+lr-pin-order-bad:
+	mkdir -p $(LR_DIR)/pin_order_bad
+	sed -f tests/cases/pin_order_bad.sed $(LR_DIR)/handoff/$(LR_TOP).lef > $(LR_DIR)/pin_order_bad/$(LR_TOP).lef
+	$(call expect_failure,python3 scripts/pin_edges.py $(LR_DIR)/pin_order_bad/$(LR_TOP).lef $(LR_PIN_REFERENCE),$(LR_DIR)/pin_order_bad/report.txt,^FAIL west edge order)
+
+# the locked limits and the configuration that includes them, without a layout
+.PHONY: lr-lock
+lr-lock: lr-src
+	signoff run signoff/$(LR_TOP).toml --only lock,design --out $(LR_DIR)/ci_lock

@@ -30,6 +30,7 @@ export PLACE_SITE       = asap7sc7p5t
 export DIE_AREA         = 0 0 175.338 89.910
 export CORE_AREA        = 2.16 2.16 173.178 87.750
 export PIN_PLACEMENT    = flow/pins.tcl
+export PIN_RESPACE      =
 export FLOORPLAN_MAX_UTILIZATION = 56
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
@@ -119,6 +120,12 @@ export POWER_SETUP_MARGIN = 20
 # leaves them as routed.
 export MACRO_PIN_SLEW   = 0
 export MACRO_PIN_BUFFER = BUFx4_ASAP7_75t_R
+# Registers matching ECO_CLOCK_DELAY take their clock through one more
+# buffer, if their own paths out keep ECO_CLOCK_DELAY_ROOM (ps); empty
+# leaves every clock as built.
+export ECO_CLOCK_DELAY  =
+export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_CLOCK_DELAY_ROOM = 40
 
 # finish
 export FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

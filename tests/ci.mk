@@ -2,6 +2,7 @@
 # names itself; `make ci` runs them all and stops at none.
 
 CI_STEPS = ci-model ci-unit ci-bench eco-model eco-bench eco-bench-bad eco-equiv align-model align-bench-test align-bench-bad \
+           lr-lock lr-model lr-bench-test lr-bench-160-bad lr-delay-change-bad \
            ci-sync-random ci-sync-random-bad place \
            check-floorplan check-floorplan-bad \
            check-floorplan-fit-bad \

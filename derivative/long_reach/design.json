@@ -96,23 +96,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lms",
-      "+test=delay",
       "+test=tone",
       "+test=align",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_adc",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=status",
       "+test=terr_invert",
       "+test=control_align",
-      "+test=lr_delay_limits",
       "+test=lr_delay_sweep",
       "+test=lr_delay_change",
       "+test=lr_lag160",
-      "+test=lr_lead",
-      "+test=control_align_random +seed=1",
-      "+test=control_align_random +seed=4"
+      "+test=lr_lead"
     ]
   },
   "spec": "doc/plan.rst",

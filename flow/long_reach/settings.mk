@@ -11,12 +11,20 @@ export MACRO_LIB_FILES  = $(foreach cell,$(EB_CELL) $(DB_CELL),$(PLATFORM_DIR)/l
 
 # floorplan
 # The outline is sized from the derivative's own netlist, 53 % at 2:1, and
-# its pins are placed by the floorplan's rules on the same edges in the same
-# order as bagan_jc's.
+# bagan_jc's frozen pins are spread over it, so each keeps its edge and its
+# order (the second and third words are bagan_jc's die).
 export DIE_AREA         =
 export CORE_AREA        =
 export PIN_PLACEMENT    =
+export PIN_RESPACE      = flow/pins.tcl 175.338 89.910
 
 # IR estimate on the floorplan grid
 export IR_LOGIC_POWER_MW = 24.0
 export IR_MACRO_POWER_MW = fakeregfile_128x64 6.5 fakeregfile_32x46 2.5
+
+# ECO on the routed database
+# The configuration-to-core paths into the unwrap's m register miss by a few
+# ps at SS (run r28). Their capture clock is 30 ps earlier than the launch
+# at tone_inc_q, and the unwrap's own paths out keep 60 ps or more, so the
+# capture edge moves later there.
+export ECO_CLOCK_DELAY  = u_phase.u_unwrap.m*
