@@ -67,7 +67,7 @@ route_after = groute
 eco_files = $(late_files) flow/eco.tcl flow/vt_recovery.tcl $(wildcard tools/pnr_eco.tcl)
 eco_vars  = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DRT_END_ITER ECO_ROUNDS \
             POWER_RECOVERY POWER_SETUP_MARGIN MACRO_PIN_SLEW MACRO_PIN_BUFFER \
-            ECO_CLOCK_DELAY ECO_CLOCK_DELAY_BUFFER ECO_CLOCK_DELAY_ROOM
+            ECO_CLOCK_DELAY ECO_CLOCK_DELAY_BUFFER ECO_CLOCK_DELAY_ROOM ECO_CLOCK_EARLY ECO_CLOCK_EARLY_BUFFER ECO_CLOCK_EARLY_LEVELS
 eco_after = route
 
 final_files = $(late_files) flow/finish.tcl

@@ -82,12 +82,110 @@ if {[info exists ::env(ECO_CLOCK_DELAY)] && [llength $::env(ECO_CLOCK_DELAY)] > 
   puts "eco: $delayed clock nets with a delay buffer"
 }
 
+# Early clock at named registers
+# Registers matching ECO_CLOCK_EARLY leave their leaf net for a buffer on
+# the tree's net ECO_CLOCK_EARLY_LEVELS levels up, one buffer for each leaf
+# net that they leave, which moves their launch edge earlier by all but one
+# of those levels. It runs inside the first round,
+# so the incremental router takes the moved pins.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc clock_early {} {
+  set groups [dict create]
+  foreach pattern $::env(ECO_CLOCK_EARLY) {
+    set found [get_cells $pattern]
+    if {[llength $found] == 0} {
+      error "eco: no register matches $pattern"
+    }
+    foreach cell $found {
+      set inst [$::block findInst [get_full_name $cell]]
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      set up $net
+      for {set level 1} {$level <= $::env(ECO_CLOCK_EARLY_LEVELS)} {incr level} {
+        set driver [net_driver $up]
+        if {$driver eq "" || [[$driver getMaster] isSequential]} {
+          error "eco: no clock buffer $level levels above [get_full_name $cell]"
+        }
+        set up [input_net $driver]
+      }
+      dict lappend groups [$net getName] [list [$up getName] $iterm]
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(ECO_CLOCK_EARLY_BUFFER)]
+  set index 0
+  dict for {leaf_name members} $groups {
+    set up_name [lindex $members 0 0]
+    set up [$::block findNet $up_name]
+    set iterms {}
+    foreach member $members {
+      lappend iterms [lindex $member 1]
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+      set old [$iterm getNet]
+      if {[$old getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old getWire]
+      }
+      $iterm disconnect
+    }
+    set buffer [odb::dbInst_create $::block $master eco_clock_early_$index]
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block eco_clock_early_net_$index]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $up
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    if {[$up getWire] ne "NULL"} {
+      odb::dbWire_destroy [$up getWire]
+    }
+    puts "eco: [llength $iterms] registers of $leaf_name on $up_name through eco_clock_early_$index"
+    incr index
+  }
+  global_connect
+  return $index
+}
+
+set early 0
+set early_wanted [expr {[info exists ::env(ECO_CLOCK_EARLY)] && [llength $::env(ECO_CLOCK_EARLY)] > 0}]
+
 # Each round repairs on extracted wires, lets the global router follow the
 # moved and new cells, and routes only what changed.
 tool_hook eco
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($buffered + $delayed > 0 && $round == 1 || [failing])} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($buffered + $delayed + $early_wanted > 0 && $round == 1 || [failing])} {incr round} {
   puts "eco: round $round"
   global_route -start_incremental
+  if {$round == 1 && $early_wanted} {
+    set early [clock_early]
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

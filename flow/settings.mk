@@ -126,6 +126,12 @@ export MACRO_PIN_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_CLOCK_DELAY  =
 export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_CLOCK_DELAY_ROOM = 40
+# Registers matching ECO_CLOCK_EARLY take their clock from a buffer of
+# their own ECO_CLOCK_EARLY_LEVELS levels up the tree; empty leaves them on
+# their leaves.
+export ECO_CLOCK_EARLY  =
+export ECO_CLOCK_EARLY_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_CLOCK_EARLY_LEVELS = 2
 
 # finish
 export FILL_CELLS       = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

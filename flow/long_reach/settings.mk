@@ -23,8 +23,11 @@ export IR_LOGIC_POWER_MW = 24.0
 export IR_MACRO_POWER_MW = fakeregfile_128x64 6.5 fakeregfile_32x46 2.5
 
 # ECO on the routed database
-# The configuration-to-core paths into the unwrap's m register miss by a few
-# ps at SS (run r28). Their capture clock is 30 ps earlier than the launch
-# at tone_inc_q, and the unwrap's own paths out keep 60 ps or more, so the
-# capture edge moves later there.
-export ECO_CLOCK_DELAY  = u_phase.u_unwrap.m*
+# The configuration-to-core paths from tone_inc_q into the unwrap's m
+# register missed by 3.0 ps at SS (run r28): clk_cfg reaches tone_inc_q
+# 30 ps after clk_core reaches m. tone_inc_q takes its clock two levels up
+# the configuration tree, and m takes its own through one more buffer,
+# which the unwrap's paths out of m can afford (60 ps or more).
+export ECO_CLOCK_EARLY  = u_regs.tone_inc_q*
+export ECO_CLOCK_DELAY  = u_phase.u_unwrap.m[*
+export ECO_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
