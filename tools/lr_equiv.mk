@@ -13,6 +13,6 @@ lr-equiv: $(LR_SYNTH_NETLIST)
 
 lr-equiv-bad: $(LR_SYNTH_NETLIST)
 	mkdir -p $(LR_DIR)/equiv_bad
-	sed -f tests/cases/spare_equiv_bad.sed $(lr_final_dir)/$(LR_TOP).v > $(LR_DIR)/equiv_bad/$(LR_TOP).v
+	sed -f tests/cases/lr_equiv_bad.sed $(lr_final_dir)/$(LR_TOP).v > $(LR_DIR)/equiv_bad/$(LR_TOP).v
 	test $$(diff $(lr_final_dir)/$(LR_TOP).v $(LR_DIR)/equiv_bad/$(LR_TOP).v | grep -c '^>') -eq 1
 	$(call expect_failure,$(lr_equiv) EQUIV_NETLIST=$(LR_DIR)/equiv_bad/$(LR_TOP).v EQUIV_DIR=$(LR_DIR)/equiv_bad/run,$(LR_DIR)/equiv_bad/report.txt,NOT-EQUIVALENT)
