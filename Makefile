@@ -164,7 +164,8 @@ final: $(final_dir)/$(DESIGN_NAME).gds
 lef_args = $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
 check-floorplan: $(BUILD)/place/placed.odb
-	python3 scripts/check_floorplan $(lef_args) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) $(if $(SPARE_USED),--spare-used $(SPARE_USED)) $(BUILD)/place/placed.def
+	python3 scripts/check_floorplan $(lef_args) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) $(if $(SPARE_USED),--spare-used $(SPARE_USED)) \
+	  --delay-cell $(DB_CELL) $(BUILD)/place/placed.def
 
 # The check must reject a placed layout with planted faults, each in its
 # own group, and settings that miss the targets.

@@ -114,3 +114,28 @@ bagan_jc-terr_invert,setup_slack_ns,0.011326
 bagan_jc-terr_invert,synth_cells,41210
 bagan_jc-terr_invert,timed_endpoints,36064
 bagan_jc-terr_invert,wire_length_um,236795
+bagan_jc_lr,bench_ck_latency_cycles,25
+bagan_jc_lr,bench_control_align_bypass_latency_cycles,0
+bagan_jc_lr,bench_control_align_enable_latency_cycles,0
+bagan_jc_lr,bench_control_align_freeze_latency_cycles,0
+bagan_jc_lr,bench_control_align_invert_latency_cycles,0
+bagan_jc_lr,bench_jitter_removed_db,9.15
+bagan_jc_lr,bench_lag160_jitter_removed_db,8.87
+bagan_jc_lr,bench_lag160_nominal_jitter_removed_db,8.87
+bagan_jc_lr,bench_polarity_jitter_removed_db,9.68
+bagan_jc_lr,bench_samples_per_cycle,16
+bagan_jc_lr,bench_terr_invert_freeze_latency_cycles,0
+bagan_jc_lr,bench_terr_invert_latency_cycles,0
+bagan_jc_lr,cell_area_um2,7359.9
+bagan_jc_lr,core_area_um2,15419
+bagan_jc_lr,die_area_um2,16574.7
+bagan_jc_lr,excepted_endpoints,298
+bagan_jc_lr,exceptions,11
+bagan_jc_lr,hold_slack_ns,0.009854
+bagan_jc_lr,max_delays_ns,0.5
+bagan_jc_lr,period_ns,0.83333
+bagan_jc_lr,power_mw,71.3487
+bagan_jc_lr,setup_slack_ns,0.003382
+bagan_jc_lr,synth_cells,41618
+bagan_jc_lr,timed_endpoints,39006
+bagan_jc_lr,wire_length_um,239216
