@@ -229,3 +229,65 @@ taken up before the stage was written.
      - r25: windows 9,3 9,4 10,3 10,4 crossed, drawn by 9 to 22 of seeds 1
        to 40 each, with no marker beyond the stock rules; window 17,8 drawn
        by none, so the 40 seeds ran
+
+The plan of the long-reach derivative ``bagan_jc_lr`` had five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - high
+     - Periods of 833.33 and 1,666.67 ps are not 2:1. With ``clk_cfg`` its
+       own clock on its port, the timer finds no common period and times one
+       direction between core and configuration against a window of 0.01 to
+       0.1 ps.
+     - The derivative keeps release 1.3's constraints, which set the core
+       period once and ``clk_cfg`` at exactly twice it (833.33 and
+       1,666.66 ps).
+     - r29: sign-off's worst paths between ``clk_cfg`` and ``clk_core`` in
+       both directions, each against an 833.33 ps requirement
+   * - D2
+     - medium
+     - The text "up to 128 cycles of invalid or repeated words" after a
+       mid-traffic ``DELAY`` write misstates a decrease, which skips samples
+       with every output valid.
+     - ``doc/interface.rst`` and ``doc/plan.rst`` state the outcome by
+       direction for both levels. The bench found that ``bagan_jc`` gives
+       one wrong word, shown valid, at an odd step (the half select takes
+       ``DELAY`` a cycle after the address). ``bagan_jc_lr`` registers
+       ``DELAY`` for the half select and the valid tap, and the limitation
+       of ``bagan_jc`` is listed.
+     - bench run ``lr_delay_change`` (255 to 4, 4 to 255, 100 to 101, 101
+       to 100) passes on the derivative; ``lr-delay-change-bad`` with
+       ``bagan_jc``'s half select fails it with 16 errors (r28)
+   * - D3
+     - medium
+     - The leading-clock cover was about 20 ns in one section and 13.3 ns in
+       another.
+     - One figure in cycles, 16 (offsets 4 to 20), with 14.2 ns at
+       1.125 GHz and 13.3 ns at 1.2 GHz, in the specification and the
+       integration notes.
+     - bench run ``lr_lead``: a 16-cycle lead aligns, and at 17 the lanes
+       need an offset of 3, which is refused (r28)
+   * - D4
+     - medium
+     - The delay buffer pairs are the densest loads, and at 6.5 mW each the
+       drop near them might pass 3 %.
+     - Static IR on release 1.4's routed database with the delay buffers at
+       6.5 mW before the outline was fixed. The worst node of either rail
+       stays away from the pairs, so the grid is kept.
+     - r27 (``make lr-ir-trial``); sign-off ``ir`` on the routed derivative
+       (r29)
+   * - D5
+     - low
+     - The plan counted about 1,000 more valid flip-flops and offered a
+       smaller valid form.
+     - 512 more flip-flops, and only the select can shrink.
+     - first synthesis: 7,479 registers against release 1.3's 6,911, in
+       ``doc/plan.rst`` (Derivative ``bagan_jc_lr``, Size)

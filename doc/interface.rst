@@ -149,7 +149,9 @@ Configuration domain (always accessible, reset by ``rst_cfg_n``):
      - RW
      - 7-bit delay per data lane: ``[6:0]`` xi, ``[14:8]`` xq,
        ``[22:16]`` yi, ``[30:24]`` yq; any field below 4 refuses the whole
-       write with SLVERR
+       write with SLVERR. In ``bagan_jc_lr`` the fields are 8 bits wide,
+       ``[7:0]`` xi, ``[15:8]`` xq, ``[23:16]`` yi, ``[31:24]`` yq, 4 to
+       255
      - 19 in each field
    * - 0x00C
      - ``OFFSET``
@@ -320,7 +322,11 @@ Where requests meet
      - the parity bits are inverted; the error is reported either way if
        the result is wrong
    * - ``DELAY`` write while data flows
-     - up to 128 cycles of invalid or repeated words on the lanes whose
-       delay changed
+     - on each lane whose delay changed, a decrease by ``k`` skips ``k``
+       cycles of samples with every output valid, and an increase by ``k``
+       repeats ``k`` cycles with their original valid bits, invalid only
+       where the data predates a reset (both ``bagan_jc`` and
+       ``bagan_jc_lr``); in ``bagan_jc`` an odd step also gives one wrong
+       word, shown valid, at the change
    * - ``OFFSET`` write while aligned
      - no effect until the next align of that lane

@@ -529,8 +529,19 @@ pair is complete and can be read no earlier than two cycles after that, so
 the built minimum of ``D`` is 4. ``DELAY`` accepts 4 to 127, and a write with
 any field below 4 is refused with SLVERR.
 
-A change of ``DELAY`` while data flows gives invalid or repeated words for up
-to 128 cycles, as the valid line does not know the old setting.
+A change of ``DELAY`` while data flows moves the read point, and its effect
+depends on the direction. A decrease by ``k`` skips ``k`` cycles of samples,
+and every output stays valid. An increase by ``k`` repeats ``k`` cycles of
+samples with their original valid bits, so they show as invalid only where
+the data predates a reset. A step from 101 to 100 therefore skips one cycle,
+and a step from 100 to 101 repeats one. The same holds for ``bagan_jc_lr``.
+
+In releases 1.0 to 1.5 the half select of the packed word and the valid
+tap take the new ``DELAY`` one cycle after the read address does, so an odd
+step also gives one wrong word, shown valid, in the cycle of the change on
+each lane that changed. An even step is exact. Software that changes
+``DELAY`` in traffic on ``bagan_jc`` should treat the first word after the
+change as lost.
 
 
 Farrow stage (``jc_farrow``)
@@ -607,9 +618,11 @@ aligned.
 Skew assumption
 ~~~~~~~~~~~~~~~
 
-The delay buffer covers a forwarded clock that lags the data by up to 80 ns.
-A clock that leads the data can be covered only by the elastic-buffer
-offsets, about 20 ns. The integration assumes a lagging clock.
+The delay buffer covers a forwarded clock that lags the data by up to 80 ns
+(160 ns in ``bagan_jc_lr``). A clock that leads the data can be covered only
+by the elastic-buffer offsets, whose accepted span is 16 cycles (4 to 20):
+14.2 ns at 1.125 GHz and 13.3 ns at 1.2 GHz. The integration assumes a
+lagging clock.
 
 
 Configuration (``jc_regs``)
@@ -1411,3 +1424,170 @@ and observes them in the second. A single-capture test loses the stuck-at
 faults on their data and output pins, six nets and 12 faults, which is the
 coverage cost of the change. No test patterns were generated for it.
 
+
+
+Derivative ``bagan_jc_lr``
+--------------------------
+
+``bagan_jc_lr`` is the port for a longer fiber, where the forwarded clock
+lags the data by up to 160 ns. It has release 1.5's function at the 1.2 GHz
+grade, with release 1.2's clock gating and release 1.4's spare groups. Only
+the delay buffers, the ``DELAY`` fields and the outline change. Names of
+modes, clocks, resets, lanes and ports are those of ``bagan_jc``, and every
+port is the same bit on the same edge in the same order. The RTL change is
+a patch on release 1.5's patched sources, applied to a copy by ``make
+lr-src``, and the ``bagan_jc`` sources are not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bagan_jc`` (releases 1.3 to 1.5)
+     - ``bagan_jc_lr``
+   * - delay buffer macro
+     - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um, 7-bit address, same timing
+       tables
+   * - cycles held per lane
+     - 128
+     - 256
+   * - ``DELAY`` fields
+     - 7 bits in ``[6:0]``, ``[14:8]``, ``[22:16]``, ``[30:24]``
+     - 8 bits in ``[7:0]``, ``[15:8]``, ``[23:16]``, ``[31:24]``
+   * - ``DELAY`` range, reset value
+     - 4 to 127, 19
+     - 4 to 255, 19
+   * - valid line per lane
+     - 126 stages, 128-way select
+     - 254 stages, 256-way select
+   * - macro power (specification's figure)
+     - 4.0 mW each
+     - 6.5 mW each
+
+A field below the built minimum of 4 still refuses the whole write with
+SLVERR. The reset value stays 19, because the estimate's latency and the
+look-back that it covers do not change.
+
+The valid line grows by 128 stages a lane, 512 flip-flops in all. The next
+255 outputs of a lane depend on the last 255 input valid bits, so no
+smaller form can hold them, and only the select could be made smaller.
+
+In ``bagan_jc`` the half select of the packed word and the valid tap take
+``DELAY`` one cycle later than the read address does. An odd step of
+``DELAY`` in traffic therefore gives one wrong word, shown valid, on each
+lane whose delay changed. ``bagan_jc_lr`` registers ``DELAY`` once more for
+the half select and the valid tap (nine flip-flops a lane), so both follow
+the word that the address read, and a change skips or repeats exactly as
+`Delay buffer (jc_delay_buf)`_ states. ``bagan_jc`` keeps its behaviour,
+which that section gives as a limitation of releases 1.0 to 1.5.
+
+Lag and lead covers
+~~~~~~~~~~~~~~~~~~~
+
+``DELAY`` reaches 255, and 19 cycles of it are spent before any lag is
+covered, as for ``bagan_jc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 833.33 ps
+     - ``bagan_jc``
+     - ``bagan_jc_lr``
+   * - cycles of buffer
+     - 128 (106.7 ns)
+     - 256 (213.3 ns)
+   * - largest lag covered
+     - 108 cycles, 90.0 ns
+     - 236 cycles, 196.7 ns
+   * - ``DELAY`` for the specified lag
+     - 115 (80 ns)
+     - 211 (160 ns)
+   * - left beyond the specified lag
+     - 10.0 ns
+     - 36.7 ns
+
+A forwarded clock that leads the data is covered by the elastic-buffer
+offsets alone, 16 cycles (offsets 4 to 20) in both blocks: 13.3 ns at
+1.2 GHz.
+
+Margins that scale with the period are those of `Speed grade at 1.2 GHz`_.
+The constraints keep release 1.3's exact 2:1 periods, 833.33 ps for the
+core and converter clocks and 1,666.66 ps for ``clk_cfg``, so the timer has
+a common period and times every path between ``clk_core`` and ``clk_cfg``
+against 833.33 ps.
+
+Size
+~~~~
+
+The plan estimated about 55,000 placed cells, and the signed-off layout
+has 50,070 (run r29, ``TMF_TAPS`` 6 as in ``bagan_jc``). The first synthesis of the
+derivative's RTL, with the half-select fix, gives these figures beside
+release 1.3's synthesis (areas as the synthesis counts them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - registers
+     - cell area (um2)
+     - macro area (um2)
+   * - release 1.3 (``bagan_jc``)
+     - 40,754
+     - 6,911
+     - 5,756
+     - 1,329
+   * - ``bagan_jc_lr``
+     - 41,618
+     - 7,479
+     - 5,994
+     - 1,513
+
+Floorplan and band
+~~~~~~~~~~~~~~~~~~
+
+The outline is sized from the derivative's own netlist at 53 % starting
+utilization and 2:1. The floorplan stage gives a core of 175.176 x
+88.020 um inside a 2.16 um margin, so the die is 179.496 x 92.340 um
+(16,575 um2, 5.1 % more than ``bagan_jc``'s 15,765 um2). Pins are placed by
+the floorplan's rules on the same edges in the same order. The macros keep
+their places by the data flow: the elastic buffers in the west column, and
+the delay buffer pairs under the north edge and above the south edge a
+third of the way east.
+
+Each pair is now 33.6 um tall, so the band between them narrows. We
+measured the east-west demand through the pairs' column with ``make
+lr-band-demand``, which counts the signal nets that have pins on both sides
+of the column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - band height
+     - M2, M4, M6 tracks in the band
+     - nets across the column
+   * - release 1.4 (``bagan_jc``)
+     - 29.55 um
+     - 820, 615, 461
+     - 130
+   * - ``bagan_jc_lr``
+     - 20.78 um
+     - 577, 432, 324
+     - 218
+
+The register files block M1 to M3 only, so M4 and M6 also pass over them.
+The demand is a small fraction of the band's tracks, and the band is wide
+enough by routing. What the band carries is placement: the clock-lane path,
+the estimate and the LMS loop.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The four delay buffers draw 6.5 mW each, 38.5 mW of macros in all against
+28.5 mW. Before the outline was fixed we ran static IR on release 1.4's
+routed database with the delay buffers at 6.5 mW (run r27). The worst node
+of either rail stayed away from the pairs (VDD 2.32 %, at the ``xi``
+elastic buffer), and the pairs' own pins rose from 1.14 to 1.65 % on VDD
+and from 1.17 to 1.75 % on VSS. The grid is therefore kept as it is. These
+figures rest on the macros' typical-only views and are estimates.

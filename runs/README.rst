@@ -294,3 +294,36 @@ short record beside this table.
      - 0
      - 47,207 and 960 spare, 3 used
      - 6,933
+   * - :doc:`r27_ir_trial`
+     - 933b566
+     - static IR of release 1.4's routed database with the delay buffers at
+       6.5 mW, before the derivative's outline
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r28_long_reach_first_layout`
+     - b99a2a1
+     - ``bagan_jc_lr``'s first layouts: the wrong macro view, the half
+       select, whole sign-off of the second layout
+     - -3.0 (sign-off, 833.33 ps)
+     - -5.8
+     - +10.8 FF (sign-off)
+     - 0
+     - 0
+     - 49,709
+     - 7,279
+   * - :doc:`r29_long_reach_signoff`
+     - 98d1242
+     - ``bagan_jc_lr``'s whole sign-off after the clock ECO (SIGNOFF PASS,
+       recorded), own checks, equivalence, hand-off
+     - +3.4 (sign-off, 833.33 ps)
+     - 0
+     - +9.9 FF (sign-off)
+     - 0
+     - 0
+     - 50,070
+     - 7,360
