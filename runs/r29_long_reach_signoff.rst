@@ -157,5 +157,14 @@ on this layout (``make lr-checks``, ``lr-handoff-checks``,
    lr-bench-160-bad: release 1.5 failed with 4149 errors, all of the expected kinds
    lr-delay-change-bad: failed as expected
 
-Not run: DRC seeds beyond sign-off's own draw, and the release run from a
-clean checkout (``make signoff`` over the seven layouts).
+``signoff run --release`` then ran on the same build at 10 threads
+(21 minutes) and gave ``SIGNOFF PASS bagan_jc_lr: 29 passed``, with
+``record 27 of 27 items passed`` and ``"release": true`` in its report. The
+landing checks ran on a clean clone of 98d1242 with an empty HOME:
+``ci: 27 passed, 0 failed`` in 1,076 s. Release 1.4 was rebuilt with this
+commit's flow scripts in a folder of its own (``make spare-layout``, 8
+threads) and its DEF is e262e60d..., the released one.
+
+Not run: DRC seeds beyond sign-off's own draw, the release run from a
+clean checkout (``make signoff`` over the seven layouts), and the rebuild
+of releases 1.0 to 1.3 and 1.5 with this commit's scripts.
