@@ -276,7 +276,7 @@ drc-windows: $(macro_views)
 	      --out $(drc_seed_dir)/seed$$seed > $(drc_seed_dir)/seed$$seed.log 2>&1; \
 	  grep -q '^PASS  drc' $(drc_seed_dir)/seed$$seed.log || { tail -5 $(drc_seed_dir)/seed$$seed.log; exit 1; }; \
 	done
-	$${PYTHON_EXE:-python3} scripts/drc_windows.py --width $(word 3,$(DIE_AREA)) --height $(word 4,$(DIE_AREA)) \
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py \
 	  $(DRC_EXTRA_RUNS) $(addprefix $(drc_seed_dir)/seed,$(DRC_SEEDS))
 
 # timing and electrical checks alone, between layouts

@@ -164,8 +164,12 @@ Checks of the ECO and the release
        sign-off
      - stops on a lane without tap registers or paths
    * - ``drc-windows``
-     - which of the die's 162 DRC windows the seeded ``drc`` runs checked
-     - a window not checked by any run fails it
+     - which of the die's DRC windows the seeded ``drc`` runs checked, on
+       sign-off's grid of about 10 um (18 by 9, 162 windows, on bagan_jc;
+       18 by 10, 180 windows, on bagan_jc_lr), the die read from the
+       first run's DEF
+     - a window not checked by any run fails it; bagan_jc's die given for
+       run r29's draw on bagan_jc_lr stops it (a clip fits no window)
    * - ``eco-equiv-chain``
      - the ECO's sign-off netlist against the fresh synthesis, register by
        register; with ``eco-equiv`` the proof reaches the patched RTL

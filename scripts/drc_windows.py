@@ -2,21 +2,26 @@
 """Which of the die's DRC windows each sign-off drc run checked.
 
 A run leaves one clipped GDS a window in its drc folder, and the window is
-found from the extent of the clip on the grid of 18 by 9 windows that
-sign-off lays over this die. Prints the windows of each run, the union
-and the map of the die, and fails unless every window was checked.
+found from the extent of the clip on the grid that sign-off lays over the
+die: windows of about 10 um, as many columns and rows as the die's width
+and height in 10 um steps, rounded up (18 by 9 on bagan_jc's die, 18 by 10
+on bagan_jc_lr's). A clip that fits no window or two, as on a wrong die or
+grid, stops the script. The die is given, or read from the DIEAREA of the
+first run's copy of the final DEF. Prints the windows of each run, the
+union and the map of the die, and fails unless every window was checked.
 """
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 import klayout.db as db
 
-COLUMNS = 18
-ROWS = 9
+WINDOW = 10.0
+COLUMNS = ROWS = None
 # via layers: the clip keeps those within 0.6 um of the window, and whole
 # vias that cross that margin
 CLIPPED_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85}
@@ -106,13 +111,35 @@ def window_content(path, width, height):
     return content
 
 
+def die_of(path):
+    # DIEAREA ( 0 0 ) ( x y ) in database units
+    units = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"] and units:
+                numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                if len(numbers) != 4 or numbers[:2] != [0, 0]:
+                    raise SystemExit("drc windows: unread DIEAREA in %s: %s" % (path, line.strip()))
+                return numbers[2] / units, numbers[3] / units
+    raise SystemExit("drc windows: no DIEAREA in %s" % path)
+
+
 def main():
+    global COLUMNS, ROWS
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=float, required=True)
-    parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--width", type=float, help="die width in um (default: the first run's DEF)")
+    parser.add_argument("--height", type=float, help="die height in um (default: the first run's DEF)")
     parser.add_argument("--by-window", action="store_true", help="list the runs that checked each window")
     parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc folder")
     args = parser.parse_args()
+    if args.width is None or args.height is None:
+        args.width, args.height = die_of(os.path.join(args.runs[0], "layout", "final.def"))
+    COLUMNS = math.ceil(args.width / WINDOW - 1e-9)
+    ROWS = math.ceil(args.height / WINDOW - 1e-9)
+    print("die %.3f x %.3f um, %d by %d windows" % (args.width, args.height, COLUMNS, ROWS))
 
     covered = {}
     for run in args.runs:
