@@ -12,7 +12,7 @@ VIEWS_SDC ?= constraints/bagan_jc_views.sdc
 sdc_files = $(SDC_FILE) $(filter-out %_views.sdc,$(wildcard constraints/bagan_jc_*.sdc))
 
 .PHONY: all floorplan pdn scan place ir cts groute route eco final signoff signoff-slack check-floorplan \
-        check-floorplan-bad check-floorplan-fit-bad layout-picture signoff-early handoff clean-layout FORCE
+        check-floorplan-bad check-floorplan-respace-bad check-floorplan-fit-bad layout-picture signoff-early handoff clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -163,9 +163,18 @@ final: $(final_dir)/$(DESIGN_NAME).gds
 # floorplan and scan check
 lef_args = $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
+# The check reads the settings that this make applies, the variant's over
+# flow/settings.mk, written out for it.
+floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_AREA DIE_AREA PIN_PLACEMENT PIN_RESPACE \
+  MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_SYNC_FIRST
+floorplan_settings_file = $(BUILD)/check_floorplan/settings.mk
+
 check-floorplan: $(BUILD)/place/placed.odb
+	mkdir -p $(dir $(floorplan_settings_file))
+	printf '%s\n' '# settings applied by make$(if $(FLOW_VARIANT), (variant $(FLOW_VARIANT)))' \
+	  $(foreach name,$(floorplan_settings),'$(name) = $($(name))') > $(floorplan_settings_file)
 	python3 scripts/check_floorplan $(lef_args) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) $(if $(SPARE_USED),--spare-used $(SPARE_USED)) \
-	  --delay-cell $(DB_CELL) $(BUILD)/place/placed.def
+	  --delay-cell $(DB_CELL) --settings $(floorplan_settings_file) $(BUILD)/place/placed.def
 
 # The check must reject a placed layout with planted faults, each in its
 # own group, and settings that miss the targets.
@@ -180,6 +189,18 @@ check-floorplan-bad: $(BUILD)/place/placed.odb
 	for group in settings macros keepouts pins scan; do \
 	  grep -q "^FAIL $$group" $(bad_dir)/report.txt || { echo "fault in $$group was not caught"; exit 1; }; \
 	done
+
+# On a layout whose outline PIN_RESPACE draws, the check must reject a
+# frozen die beside it and a PIN_RESPACE without its pin file and die.
+respace_bad_dir = $(BUILD)/check_floorplan_respace_bad
+
+check-floorplan-respace-bad: $(BUILD)/place/placed.odb
+	mkdir -p $(respace_bad_dir)
+	! python3 scripts/check_floorplan $(lef_args) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) --delay-cell $(DB_CELL) \
+	  --settings tests/cases/floorplan_respace_bad.settings.mk $(BUILD)/place/placed.def > $(respace_bad_dir)/report.txt
+	grep "^FAIL\|^     " $(respace_bad_dir)/report.txt | grep -v chain
+	grep -q "DIE_AREA is 0 0 175.338 89.910, but PIN_RESPACE draws the outline" $(respace_bad_dir)/report.txt
+	grep -q "PIN_RESPACE is flow/no_pins.tcl 175.338, not a pin file" $(respace_bad_dir)/report.txt
 
 # The floorplan stage must refuse a netlist that needs more of the frozen
 # core than FLOORPLAN_MAX_UTILIZATION; a core 8 % narrower stands in for a

@@ -338,8 +338,17 @@ and each is shown to fail on a planted input as well:
    * - ``check-floorplan`` (CI)
      - the placed design and the settings against the floorplan and scan
        targets (utilization, frozen outline and pins, keep-outs, pin
-       sides, macro orientation, chains, routing layers)
-     - ``check-floorplan-bad``
+       sides, macro orientation, chains, routing layers); the settings are
+       those that make applies to the layout, the variant's over
+       ``flow/settings.mk``, written to ``check_floorplan/settings.mk`` in
+       its build folder. On ``bagan_jc_lr``, whose outline the floorplan
+       stage draws (``PIN_RESPACE``), the settings may freeze no outline
+       or pins and must name the pin file and its die; the DEF's outline
+       and utilization are judged as on ``bagan_jc``
+     - ``check-floorplan-bad``; on ``bagan_jc_lr``
+       ``check-floorplan-respace-bad``, a frozen die beside
+       ``PIN_RESPACE`` and a ``PIN_RESPACE`` without its pin file
+       (``tests/cases/floorplan_respace_bad.settings.mk``)
    * - floorplan stage
      - stops when the netlist needs more than 56 % of the frozen core
      - ``check-floorplan-fit-bad`` (CI), a core 8 % narrower

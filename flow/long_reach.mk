@@ -54,7 +54,7 @@ lr-checks: $(LR_SRC)/rtl/files.f
 	  CHECK_NETLIST=$(lr_final_dir)/$(LR_TOP).v CHECK_DB=$(lr_final_dir)/$(LR_TOP).odb \
 	  PLACE_DB=$(LR_DIR)/place/placed.odb \
 	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(LR_SRC)/rtl/files.f | tr '\n' ' ')"
-	$(lr_make) check-floorplan
+	$(lr_make) check-floorplan check-floorplan-respace-bad
 
 # hand-off views and their checks
 lr_nested = $(lr_make) ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 \
