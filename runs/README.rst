@@ -327,3 +327,15 @@ short record beside this table.
      - 0
      - 50,070
      - 7,360
+   * - :doc:`r30_long_reach_release`
+     - 745ac8f
+     - ``bagan_jc_lr`` 1.0's release run: ``make signoff`` over seven
+       layouts from a clean checkout, ``--release``; DRC seeds 1 to 40 on
+       the derivative
+     - +3.4 (sign-off, 833.33 ps)
+     - 0
+     - +9.9 FF (sign-off)
+     - 0
+     - 0
+     - 50,070
+     - 7,360
