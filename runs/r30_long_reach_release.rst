@@ -118,9 +118,30 @@ input.
      - 5.7
      - SIGNOFF PASS, 29 checks, ``record 27 of 27 items passed``,
        ``"release": true``
-
-``--release`` for the six ``bagan_jc`` configurations began at the end of
-the DRC runs; this record lists those that have ended.
+   * - ``--release``, release 1.0
+     - 754
+     - 6.3
+     - SIGNOFF PASS, 29 checks, record 18 of 18
+   * - ``--release``, release 1.1, 8 cores
+     - 1,532
+     - 7.0
+     - SIGNOFF PASS, 32 checks, record 21 of 21
+   * - ``--release``, release 1.2
+     - 842
+     - 8.1
+     - SIGNOFF PASS, 30 checks, record 21 of 21
+   * - ``--release``, release 1.3
+     - 856
+     - 6.8
+     - SIGNOFF PASS, 30 checks, record 21 of 21
+   * - ``--release``, release 1.4
+     - 823
+     - 8.0
+     - SIGNOFF PASS, 30 checks, record 21 of 21
+   * - ``--release``, release 1.5
+     - 852
+     - 6.9
+     - SIGNOFF PASS, 30 checks, record 25 of 25
 
 ``make signoff`` took 9,396 s (157 minutes). The summed resident size of
 every process of ``make signoff``, sampled every 5 s, peaked at 28.7 GiB,
@@ -137,6 +158,11 @@ beside the ECO's sign-off.
    SIGNOFF PASS bagan_jc-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bagan_jc-align: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bagan_jc_lr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the same seven lines with ``--release`` (``build/release/NAME``). The
+six ``bagan_jc`` release runs followed the DRC runs and took 94 minutes in
+all. The summed resident size of the release runs and of the DRC runs
+between them peaked at 28.5 GiB.
 
 ``bagan_jc_lr`` 1.0 is therefore released at commit 745ac8f, whose layout
 is that of 98d1242 signed off in run r29, and releases 1.0 to 1.5 still
