@@ -74,3 +74,8 @@ output_ns = [0.0, 0.89]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16
+
+# outline of release 1.0: 53 % starting utilization of its own netlist, 2:1, long east-west
+[[goal]]
+figure = "die_area_um2"
+max = 16600
