@@ -356,5 +356,7 @@ include flow/fast.mk
 include flow/spare.mk
 include flow/align.mk
 include flow/long_reach.mk
+include flow/crossing.mk
+include flow/long_reach_crossing.mk
 include scripts/ir_trial.mk
 include eco/align_bench.mk
