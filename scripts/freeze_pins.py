@@ -26,8 +26,14 @@ def main():
         print("freeze_pins: no PINS section", file=sys.stderr)
         return 1
     blocks = [block for block in section.group(2).split(";") if block.strip()]
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
     lines = []
+    supplies = 0
     for block in blocks:
+        # The power grid stage draws the supply pins of a routed DEF.
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", block):
+            supplies += 1
+            continue
         match = PIN.match(block + ";")
         if not match:
             print(f"freeze_pins: cannot read pin {block.split()[1]}", file=sys.stderr)
@@ -43,12 +49,12 @@ def main():
         flag = " -placed_status" if status == "PLACED" else ""
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{centre_x:g} {centre_y:g}}} "
                      f"-pin_size {{{width:g} {height:g}}}{flag}")
-    if len(lines) != int(section.group(1)):
-        print(f"freeze_pins: read {len(lines)} of {section.group(1)} pins", file=sys.stderr)
+    if len(lines) + supplies != int(section.group(1)):
+        print(f"freeze_pins: read {len(lines) + supplies} of {section.group(1)} pins", file=sys.stderr)
         return 1
 
     with open(options.output, "w") as output:
-        output.write(f"# Pin positions of bagan_jc, frozen from {options.source}\n")
+        output.write(f"# Pin positions of {design}, frozen from {options.source}\n")
         output.write("# Written by scripts/freeze_pins.py; regenerate rather than edit\n\n")
         output.write("\n".join(sorted(lines)) + "\n")
     return 0
