@@ -1,0 +1,399 @@
+bagan-jc release history
+========================
+
+Release 1.0 of ``bagan_jc`` is the block at 1.125 GHz (18 GS/s, 4.5 GS/s a
+lane) as signed off in run r09. Every later release is built from it:
+release 1.1 by a functional ECO on its routed database, releases 1.2 and 1.3
+by new layouts of that function, release 1.4 by a layout with spare cells,
+and release 1.5 by a metal-only change on release 1.4. ``bagan_jc_lr`` 1.0
+is a derivative block with release 1.5's function and longer delay buffers.
+The `README <../README.rst>`__ gives the figures of the current releases, and
+this document keeps those of every release with their pictures. Runs (r09 and
+so on) are the records of the `run table <../runs/README.rst>`__.
+
+Releases
+--------
+
+======= ============== ======== ============================================================
+release commit         runs     contents
+======= ============== ======== ============================================================
+1.0     b01b2b8        r09, r10 the block as signed off in r09
+1.1     9706357        r11, r12 release 1.0 and ECO 1 (``TERR_INVERT``)
+1.2     808785d        r15-r18  release 1.1's function with clock gates, a lighter clock tree
+                                and threshold recovery, on the same outline and pins
+1.3     2efb52c        r19, r20 release 1.2's function at 1.2 GHz, synthesized at the new periods
+                                and laid out anew on the same outline and pins
+1.4     0b61a2d        r21-r23  release 1.3's netlist laid out again with 32 spare cell groups for
+                                metal-only changes, under release 1.3's abstract
+1.5     8020d61        r24-r26  release 1.4 with a metal-only change: the four ``CONTROL`` fields
+                                act on the LMS in one core cycle
+lr 1.0  745ac8f        r27-r30  ``bagan_jc_lr``: release 1.5's function with 128-entry delay
+                                buffers, on its own outline (layout of 98d1242, signed off in
+                                r29)
+======= ============== ======== ============================================================
+
+Runs r10, r12, r18, r20, r23, r26 and r30 record the releases from a clean
+checkout. In each, ``make signoff`` rebuilt every layout of the commit byte
+for byte (DEF sha256 abddc324... for 1.0, 853d44eb... for 1.1, 068b9fb9...
+for 1.2, 377913381134... for 1.3, e262e60d... for 1.4, c65fc88f... for
+1.5, bdafdb734301c7a7... for ``bagan_jc_lr`` 1.0), ran the own checks and
+gave SIGNOFF PASS in each whole sign-off, and ``signoff run --release``
+passed for every configuration on that build (seven in run r30). Release
+1.2's layouts are those of 6706d1a, where run r16 signed them off, and r18
+is its release run.
+
+The other runs of the table record how each release was reached. Run r12
+compares release 1.1 with release 1.0, r15 records the power levers, r16
+the release 1.2 layout, r19 the speed grade's analysis, attempts and
+layout, r21 the spare stage and the Farrow regions, r22 release 1.4's
+sign-off, r24 release 1.5's metal-only stage and the timing of both ways,
+and r25 its sign-off and DRC windows. Run r27 is the drop trial before the
+derivative's outline, r28 its first layouts, r29 its sign-off and r30 its
+release run and DRC windows.
+
+On the derivative's release commit, ``make signoff`` over seven layouts took
+157 minutes (28.7 GiB of summed memory at its peak), ``--release`` of
+``bagan_jc_lr`` 16 minutes and of the six ``bagan_jc`` configurations 94,
+and the landing checks (27 steps) passed in 17.7 minutes.
+
+Every target of the tables below is met, in both modes (``func`` and
+``shift``) at the slow, typical and fast corners, for releases 1.0 to 1.5.
+The project's own checks, the hand-off views and their checks (`hand-off
+views <handoff.rst>`__) and the `integration notes <integration.rst>`__
+cover the six layouts. The SDC read-back of the `own checks <checks.rst>`__
+passes on releases 1.0, 1.1, 1.3, 1.4 and 1.5 and fails on release 1.2
+(see `Open items of earlier releases`_).
+
+Release 1.0
+-----------
+
+Figures are from the whole sign-off run r09 on the layout that commit
+1fa9d2c and every later commit build (outline and pins frozen, RTL of
+commit d25258a), which release 1.0 (run r10) rebuilt to the byte, unless a
+row names another run. Power and IR drop rest on the register files'
+typical-only views and are estimates. The own checks (Jitter figures)
+define the last two rows.
+
+==================== ============================== ============================== ==========================
+target               limit                          result                         measured by
+==================== ============================== ============================== ==========================
+clock period         888.9 ps (1.125 GHz),          met                            sign-off slack
+                     ``clk_core`` and converters
+setup, ``func``      at least 0 at SS (0.63 V,      +11.6 ps                       sign-off slack
+                     100 C), 25 ps uncertainty (45
+                     on ``clk_cfg``), 5 % OCV
+hold, SS and FF      at least 0, 8 ps uncertainty   +16.8 ps, +7.6 ps (register to sign-off slack;
+                                                    register at FF: +9.1 ps)       ``make hold-report``
+``shift`` at 200 MHz at least 0, setup and hold     +263.7 ps, +7.6 ps             sign-off slack
+port budgets         lanes 400 ps, timing error     met                            sign-off sdc, slack,
+                     445 ps, outputs 355 ps, AXI                                   clocks
+                     890 ps, from the mean clock
+                     arrival
+skew, every domain   at most 80 ps                  41.2 ps (``clk_core``, SS);    own check; sign-off
+                                                    14.4 ps (converters)           29.7 ps
+insertion delay      at most 350 ps, core and each  209.8 ps (``clk_core``, SS);   own check
+                     converter clock                100.5 ps (converters)
+Gray bus spread      at most 100 ps across the bits 26.1 ps (SS)                   own check
+Gray bus delay       at most 500 ps, launch to      132.2 ps (SS)                  own check; sign-off bound
+                     synchronizer                                                  500 ps
+SLVT share           at most 35 %                   15.2 %                         own check
+outline              53 % starting utilization,     175.338 x 89.910 um            sign-off goal; floorplan
+                     2:1, long east-west, die at    (15,765 um2), 53.0 % at the    stage, own check
+                     most 15,800 um2                start, 57.4 % after repair
+signal routing       M1 to M7, M8 and M9 power only M2 to M7                       sign-off routing
+static IR drop       at most 3 % each rail          2.31 % (16.1 mV) at 60.1 mW,   sign-off ir
+                                                    estimate
+throughput           16 samples per core cycle      16                             bench, workload run
+                     (18 GS/s)
+clock-lane latency   at most 30 core cycles, buffer 25                             bench, status run
+                     read to output
+placed cells         about 53,000 (an estimate in   46,881 (``TMF_TAPS`` 6, the    sign-off placement
+                     the statement of work)         largest allowed)
+DRC, LVS             no marker beyond a stock       pass                           sign-off drc, lvs
+                     block's
+coverage, mutants    lines and branches 100 %;      100 %, 100 %; 29 of 30 and     sign-off coverage, mutants
+                     mutants 85 % and 70 % caught   18 of 20 (r10)                 (CI)
+jitter removed                                      19.4 to 20.5 dB per lane       reference model, nominal
+                                                                                   scenario
+error removed                                       9.15 dB                        bench ``lms`` run, figure
+                                                                                   ``bench_jitter_removed_db``
+                                                                                   (r09, r10)
+==================== ============================== ============================== ==========================
+
+``make layout-picture`` draws the floorplan and the clock trees of this
+layout:
+
+.. image:: layout.png
+   :width: 640
+
+.. image:: clock_trees.png
+   :width: 100%
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, made on release 1.0's routed
+database: a register field (``TERR_INVERT``) can negate each data lane's
+timing error, for a timing recovery that returns it with the other sign.
+Run r11 signed off the ECO's layout, and release run r12 released it beside
+release 1.0 at commit 9706357. Where its figures differ from release 1.0's,
+the column "release 1.1 (r11)" of release 1.2's table gives them. Release
+1.1 has no picture of its own.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function with clock gates, a lighter clock tree
+and threshold recovery, laid out anew on the same outline and pins to draw
+less power. It differs from release 1.1 in these figures only (whole
+sign-off run r16, commit 6706d1a, goals from the power plan of the
+`specification <plan.rst>`__, Power plan of release 1.2):
+
+==================== ============================== ============================== ==========================
+figure               limit or goal                  release 1.1 (r11)              release 1.2 (r16)
+==================== ============================== ============================== ==========================
+power at TT          at most 58.0 mW (goal)         60.16 mW                       57.27 mW, estimate
+clock power          at most 5.0 mW (goal)          6.62 mW                        4.43 mW (28 clock gates)
+static IR drop       at most 3 % each rail          2.31 %                         2.26 %, estimate
+setup, ``func``, SS  at least 0                     +11.3 ps                       +14.3 ps
+hold, FF             at least 0                     +7.8 ps                        +7.9 ps
+skew, ``clk_core``   at most 80 ps                  41.2 ps (SS)                   34.0 ps (SS, gated sinks in)
+insertion            at most 350 ps                 209.8 ps (SS)                  205.4 ps (SS)
+placed cells         about 53,000                   47,012                         45,865
+==================== ============================== ============================== ==========================
+
+Release 1.2 meets its power goals (57.27 mW, 4.43 mW of clock power). It
+has no picture of its own.
+
+Release 1.3
+-----------
+
+Release 1.3 is the faster speed grade of release 1.2's function, with the
+core and converter clocks at 1.2 GHz (19.2 GS/s), synthesized at the new
+periods and laid out anew on the same outline and pins. It differs from
+release 1.2 in these figures (whole sign-off run r19, commit 2efb52c, goals
+on the five periods in ``signoff/bagan_jc-fast.toml``), and every other
+limit keeps its figure:
+
+==================== ============================== ============================== ==========================
+figure               limit or goal                  release 1.2 (r16)              release 1.3 (r19)
+==================== ============================== ============================== ==========================
+periods              at most 833.4 ps, ``clk_cfg``  888.9 ps, 1,777.8 ps           833.33 ps, 1,666.66 ps
+                     1,666.7 ps (goals)
+setup, ``func``, SS  at least 0                     +14.3 ps                       +2.9 ps
+hold, FF             at least 0                     +7.9 ps                        +10.4 ps (ports 9.8 ps)
+power at TT          none for this grade            57.27 mW                       59.55 mW, estimate
+static IR drop       at most 3 % each rail          2.26 %                         2.31 %, estimate
+skew, ``clk_core``   at most 80 ps                  34.0 ps (SS)                   36.3 ps (SS)
+insertion            at most 350 ps                 205.4 ps (SS)                  222.4 ps (SS)
+SLVT share           at most 35 %                   9.8 %                          11.8 %
+placed cells         about 53,000                   45,865                         47,643
+throughput           16 samples per core cycle      16 (18 GS/s)                   16 (19.2 GS/s)
+==================== ============================== ============================== ==========================
+
+Release 1.3 meets its period goals at 1.2 GHz. ``make fast-layout-picture``
+draws its floorplan and clock trees:
+
+.. image:: layout_fast.png
+   :width: 640
+
+.. image:: clock_trees_fast.png
+   :width: 100%
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's netlist laid out again with 32 groups of spare
+cells, so that a later change can be made in the metal layers alone, under
+release 1.3's abstract. It differs from release 1.3 in these figures (whole
+sign-off run r22, commit 0b61a2d, the same five period goals and
+``[frozen]`` on release 1.3's DEF in ``signoff/bagan_jc-spare.toml``).
+Placed cells are the function's, with the spares beside them:
+
+==================== ============================== ============================== ==========================
+figure               limit or goal                  release 1.3 (r19)              release 1.4 (r22)
+==================== ============================== ============================== ==========================
+setup, ``func``, SS  at least 0                     +2.9 ps                        +9.9 ps
+hold, FF             at least 0                     +10.4 ps (ports 9.8 ps)        +11.0 ps (ports 10.5 ps)
+power at TT          none for this grade            59.55 mW                       59.60 mW, estimate
+static IR drop       at most 3 % each rail          2.31 %                         2.31 %, estimate
+skew, ``clk_core``   at most 80 ps                  36.3 ps (SS)                   36.8 ps (SS, spare sinks in)
+insertion            at most 350 ps                 222.4 ps (SS)                  208.1 ps (SS)
+SLVT share           at most 35 %                   11.8 %                         11.5 % (11.7 % of the
+                                                                                   function's cells)
+placed cells         about 53,000                   47,643                         47,207, and 800 spares
+                                                                                   with 160 tie cells
+spare groups                                        none                           32 on an 8 by 4 grid, every
+                                                                                   function cell within 25 um
+                                                                                   of each kind
+==================== ============================== ============================== ==========================
+
+Release 1.4 meets its period goals at 1.2 GHz. Its spare check passes and
+fails on its eight bad inputs, its routed netlist is proved equal to the
+patched RTL, and its abstract equals release 1.3's.
+
+The spare groups are the black outlines in the floorplan below (``make
+spare-layout-picture``, the layout of commit 0b61a2d), which also draws the
+clock trees. The specification (Spare cells) derives their mix and spacing,
+and the integration notes (Release 1.4) say how a metal-only change is made
+and checked on this layout.
+
+.. image:: layout_spare.png
+   :width: 640
+
+.. image:: clock_trees_spare.png
+   :width: 100%
+
+Release 1.5
+-----------
+
+Release 1.5 is the first metal-only change: with three of release 1.4's
+spares, the four fields of one ``CONTROL`` write act on the LMS in the same
+core cycle. It differs from release 1.4 in the metal layers M1 to M4 alone
+(whole sign-off run r25, the same five period goals and ``[frozen]`` on
+release 1.4's DEF with its base layers, clock tree and the layers from V4
+up kept, in ``signoff/bagan_jc-align.toml``). Every figure of release 1.4's
+table keeps its value to the printed digit (setup +9.9 ps, hold +11.0 ps,
+59.60 mW, 2.31 %), and these are new:
+
+==================== ============================== ============================== ==========================
+figure               limit or goal                  release 1.4 (r22)              release 1.5 (r25)
+==================== ============================== ============================== ==========================
+``CONTROL`` on the   the four fields in one core    ``TERR_INVERT`` one core cycle 0 cycles apart, each 0 core
+LMS                  cycle                          after the other three          cycles after the response
+new paths            at least 10 ps, setup at SS    none                           +163.6 ps, +13.0 ps
+                     and hold at FF                                                (``make align-timing``)
+``clk_cfg`` early    room at the pins, FF, router's 25.2 ps                        13.7 ps (``control_q[2]``
+                     timing                                                        into its spare)
+spares left          none                           800                            797 (DFFHQNx1 62 of 64,
+                                                                                   DFFASRHQNx1 31 of 32)
+masks changed        the fewest                     none                           7: M1 (via landings), V1,
+                                                                                   M2, V2, M3, V3, M4
+==================== ============================== ============================== ==========================
+
+Sign-off's ``frozen`` check with ``base_layers`` shows that release 1.5 is
+made in the metal layers alone, and its new paths keep more than 10 ps. Its
+routed netlist is proved equal to its patched RTL, with release 1.4's
+netlist failing the same proof. The bench's new ``control_align`` test
+passes on it and fails on release 1.4, and every DRC window that its changed
+wires cross was drawn (run r25).
+
+The picture shows the three spares and the wires that moved (``make
+align-picture``). The specification (One CONTROL write, one core cycle)
+gives both ways' slack and the choice, and the integration notes (Release
+1.5) what it means for the chip.
+
+.. image:: layout_align.png
+   :width: 640
+
+bagan_jc_lr 1.0
+---------------
+
+``bagan_jc_lr`` 1.0 is a second block for a port on a longer fiber, where
+the forwarded clock lags the data by up to 160 ns. It has release 1.5's
+function at 1.2 GHz with 128-entry delay buffers (``fakeregfile_128x64``),
+8-bit ``DELAY`` fields (4 to 255) and 254-stage valid lines, and is laid out
+from its own synthesis on an outline of its own, with release 1.4's spare
+groups and ``bagan_jc``'s pins spread over it in the same order. Its
+patches are in ``derivative/long_reach``, its flow in ``flow/long_reach.mk``
+and ``flow/long_reach/settings.mk``, and its configuration is
+``signoff/bagan_jc_lr.toml`` with the locked limits at the 1.2 GHz periods.
+Figures are from whole sign-off run r29 (98d1242) unless a row names
+another run, and the release run r30 (745ac8f, the same DEF) gave the same
+figures. Power and IR drop rest on the register files' typical-only views
+and are estimates.
+
+==================== ============================== ============================== ==========================
+target               limit                          result                         measured by
+==================== ============================== ============================== ==========================
+clock periods        at most 833.4 ps, ``clk_cfg``  833.33 ps, 1,666.66 ps         sign-off goals
+                     1,666.7 ps
+setup, ``func``      at least 0 at SS, 25 ps of     +3.4 ps (TT +178.9 ps,         sign-off slack
+                     uncertainty (45 ps on          FF +255.9 ps)
+                     ``clk_cfg``), 5 % OCV
+hold, SS and FF      at least 0, 8 ps uncertainty   +28.1 ps, +9.9 ps              sign-off slack
+``shift`` at 200 MHz at least 0, setup and hold     +291.2 ps, +9.9 ps             sign-off slack
+port budgets         those of ``bagan_jc``          met                            sign-off sdc, slack
+skew, every domain   at most 80 ps                  60.0 ps (``clk_core``, SS),    own check; sign-off
+                                                    41.5 ps (``clk_cfg``)          39.4 ps
+insertion delay      at most 350 ps                 227.3 ps (``clk_core``, SS)    own check
+Gray pointers        spread at most 100 ps, delay   18.2 ps, 143.1 ps              own check
+                     at most 500 ps
+SLVT share           at most 35 %                   12.1 %                         own check
+outline              53 % starting utilization,     179.496 x 92.340 um            floorplan stage,
+                     2:1, long east-west            (16,575 um2), 53.0 % at the    sign-off size
+                                                    start, 58.7 % after repair
+static IR drop       at most 3 % each rail          2.65 % (18.6 mV) at 71.3 mW,   sign-off ir
+                                                    estimate
+signal routing       M1 to M7                       M2 to M7                       sign-off routing
+clock-lane latency   at most 30 core cycles         25                             bench, status run
+throughput           16 samples per core cycle      16 (19.2 GS/s)                 bench, workload run
+160 ns of lag        the nominal jitter removal     8.87 dB, nominal 8.87 dB       bench ``lr_lag160``
+DRC, LVS             clean                          0 on sign-off's 36 windows     sign-off drc, lvs;
+                                                    and on 40 seeds (161 of 180    ``make drc-windows``
+                                                    windows, r30); LVS clean
+placed cells         about 55,000 (an estimate)     50,070 (``TMF_TAPS`` 6)        sign-off placement
+coverage, mutants    those of sign-off's checks     99.1 %, 98.7 % on 12 runs;     sign-off coverage,
+                                                    93.3 % and 90.0 %              mutants
+==================== ============================== ============================== ==========================
+
+Every target of the table is met in whole sign-off run r29 (SIGNOFF PASS),
+with the block's own checks, its hand-off views and their checks, the pin
+order against ``bagan_jc``'s, and its routed netlist proved equal to its
+patched RTL. Each of those checks fails on its bad input, the 160 ns bench
+run fails on release 1.5, and the mid-traffic ``DELAY`` run fails with
+``bagan_jc``'s half select. The release run (r30) rebuilt all seven layouts
+from a clean checkout of 745ac8f to their DEFs, gave SIGNOFF PASS in the
+seven whole sign-offs and ``--release`` PASS for ``bagan_jc_lr``. The
+floorplan check reads the derivative's own settings
+(``check-floorplan-respace-bad``).
+
+The specification (Derivative ``bagan_jc_lr``) gives the sizes, covers and
+band, and the integration notes (Derivative bagan_jc_lr) what differs for
+the chip. ``make lr-layout-picture`` draws the floorplan and the clock
+trees:
+
+.. image:: layout_long_reach.png
+   :width: 640
+
+.. image:: clock_trees_long_reach.png
+   :width: 100%
+
+Open items of earlier releases
+------------------------------
+
+These items concern releases 1.0 to 1.4 only. The README lists the items
+that still touch the current releases.
+
+* Release 1.2 fails the own SDC read-back on 1 of 72 figures, by 3.4 ps
+  (``clk_adc_y``, a path with 148 ps of slack). The arc in question lies
+  inside its tables, and the router's timer computes it 7 ps slower than
+  sign-off's engine (run r18).
+* Release 1.2 saves 2.89 mW, 9.1 % of the logic, short of the 10 % aim,
+  because 84 % of the registers load every cycle in the locked RTL and
+  clock gating reached 311 bits (specification, Power plan of release 1.2;
+  run r15).
+* Release 1.3 has 2.9 ps of setup slack, on a path from a configuration
+  register into the unwrap, which leaves no room for ``clk_cfg`` to arrive
+  later than ``clk_core`` (integration notes, Release 1.3; run r19).
+  Release 1.4 has 9.9 ps on the same path, and 4.6 ps of room for
+  ``clk_cfg`` in the router's timing, which is still thin.
+* The reference model of releases 1.1 to 1.4 took ``TERR_INVERT`` in the
+  same cycle as the other ``CONTROL`` fields, a cycle before the RTL and
+  the specification, and the bench never compared an update at that cycle.
+  Release 1.5's model reads all four a cycle late, as its RTL does.
+* In releases 1.1 to 1.4, ``TERR_INVERT`` acts a core cycle after
+  ``LMS_EN`` of the same write (`interface <interface.rst>`__). Release 1.5
+  removes that note.
+* The ECO's patched netlist is proved only in two steps through the fresh
+  synthesis (run r13).
+* The ECO's whole sign-off peaks at about 40 GiB of memory while its 15
+  faults run side by side at 12 cores, so ``make signoff`` runs it at 8
+  (run r18).
+* DRC windows: 14 of the 162, over the register files and the row-less
+  channels beside them, were drawn by no ``drc`` run on releases 1.0 and
+  1.1 (r14). On release 1.2, 34 seeds left 13 unchecked, among them 4,5
+  with 1,977 cells (r18). Release 1.3 had only sign-off's own draw of 36
+  windows. On release 1.4, 36 seeds and sign-off's draw checked 149
+  windows, 4,5 among them. Window 17,8 (2,015 cells, north-east corner) was
+  drawn by none, and seeds 37 to 40 were not run (r22).
