@@ -639,6 +639,12 @@ in one core cycle, the second core cycle after the strobe rises. Its write respo
 is sent only after it has acted, and the channel takes no new write before
 the response, so commands never overlap.
 
+From release 1.6 and ``bagan_jc_lr`` 1.1 every setting, strobe and command
+word passes a core copy first. A command then acts in the third core cycle
+after the strobe rises, and it has acted by the ``clk_cfg`` edge at which
+the master first sees the response (`Configuration crossing (release 1.6
+and bagan_jc_lr 1.1)`_).
+
 Parity injection goes to the converter domains, which are asynchronous. Its
 strobe of one configuration cycle spans two converter cycles; it passes a
 two-stage synchronizer and an edge detector, which gives one injection per
@@ -1591,3 +1597,399 @@ of either rail stayed away from the pairs (VDD 2.32 %, at the ``xi``
 elastic buffer), and the pairs' own pins rose from 1.14 to 1.65 % on VDD
 and from 1.17 to 1.75 % on VSS. The grid is therefore kept as it is. These
 figures rest on the macros' typical-only views and are estimates.
+
+
+Configuration crossing (release 1.6 and ``bagan_jc_lr`` 1.1)
+------------------------------------------------------------
+
+In every layout at 1.2 GHz the worst setup path or the narrowest room of
+the clock pair has lain between a ``clk_cfg`` register and core logic.
+Release 1.3 kept +2.9 ps from ``tone_inc_q`` into the unwrap, release 1.4
+left ``clk_cfg`` 4.6 ps of room to arrive late, release 1.5 cut the room to
+arrive early to 13.7 ps at FF, and ``bagan_jc_lr`` 1.0 kept 0.4 ps only
+after a clock ECO. The cause is the same in each. The configuration
+registers drive core arithmetic and control directly, and the read
+multiplexer takes the core's status, fill, capture, estimate and 384 tap
+bits straight into ``rdata_q``, so each of these paths has one core period
+across two clock trees.
+
+Release 1.6 of ``bagan_jc`` and release 1.1 of ``bagan_jc_lr`` register
+the crossing on the core side. The function is release 1.5's, with every
+setting and command one core cycle later and core-domain reads one core
+cycle earlier, as below. The RTL is a patch applied after the patches of
+the earlier releases (``make crossing-src``, ``make lr-crossing-src``).
+Release 1.6 is laid out anew on release 1.4's outline and pins with its
+32 spare groups, and ``bagan_jc_lr`` 1.1 on the outline and pins of its
+release 1.0. The clock ECO of ``bagan_jc_lr`` 1.0 is not carried over.
+
+Copies
+~~~~~~
+
+Every field, strobe and command word that ``jc_regs`` sends to the core is
+captured first by a ``clk_core`` register of its own (a copy, in
+``jc_crossing``), with no logic between the configuration register and the
+copy. Core logic reads only the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copied from
+     - fields
+     - bits, ``bagan_jc``
+     - bits, ``bagan_jc_lr``
+   * - ``CONTROL``
+     - LMS_EN, LMS_FREEZE, BYPASS, TERR_INVERT
+     - 7
+     - 7
+   * - ``DELAY``
+     - four lane delays
+     - 28
+     - 32
+   * - ``OFFSET``, ``OFFSET_CK``
+     - five lane offsets
+     - 25
+     - 25
+   * - ``TONE_INC``
+     - nominal phase step
+     - 24
+     - 24
+   * - ``LOOP``
+     - KH, KF, STEP, L
+     - 18
+     - 18
+   * - ``SCALE``
+     - estimate scale
+     - 8
+     - 8
+   * - ``TONE_THR``
+     - THR_OFF, THR_ON
+     - 26
+     - 26
+   * - ``SETTLE``
+     - settling time
+     - 16
+     - 16
+   * - command strobes
+     - ALIGN, STATUS clear, tap write
+     - 3
+     - 3
+   * - command word
+     - write data ``[23:0]``
+     - 24
+     - 24
+   * - tap select
+     - write address ``[4:0]``
+     - 5
+     - 5
+   * - total
+     -
+     - 184
+     - 188
+
+The ``INJECT`` strobes are not copied. They go to the converter domains,
+which are asynchronous to both clocks, through their own synchronizers and
+edge detectors, and no core logic reads them.
+
+The copies take no reset and have no enable. They load every core cycle,
+during a core reset too, so a configuration write made while the core alone
+is in reset (which the interface accepts) is in the copy when the core
+leaves reset. For the same reason no clock gate sits on them, since a gate
+would need an enable that covers that case. After a configuration reset
+the copies follow the reset values one core cycle later. They are ordinary
+scan flip-flops on the core chains.
+
+Release 1.5's three LMS flip-flops (``lms_enable_q``, ``lms_freeze_n_q``
+and ``lms_bypass_n_q`` in the top level) stay, now fed from the copies.
+Release 1.5 built them from spare flip-flops outside the scan chains. In
+release 1.6 they are ordinary scan flip-flops from synthesis, so scan
+loads and observes them directly, and the 12 stuck-at faults that a
+single-capture test could not reach in release 1.5 are reachable again.
+
+Read-back
+~~~~~~~~~
+
+Core-domain registers (``0x100`` and above) are read through a multiplexer
+in the core, in ``jc_crossing``. The registered read address
+(``read_address_q``, a ``clk_cfg`` register) steers it, and it ends in a
+32-bit core read register on ``clk_core`` that loads every core cycle.
+Configuration-domain registers (below ``0x100``) are read in ``clk_cfg``
+through their own multiplexer, as before. ``rdata_q`` takes one or the
+other. The choice is made by ``read_core_q``, a decoded bit (address at or
+above ``0x100``) that loads together with the read address, so no decode
+lies between the core read register and ``rdata_q``. The SLVERR decode
+(unmapped address, ``WSTRB``, core in reset) stays in ``clk_cfg`` as in
+release 1.5.
+
+The configuration registers are read in their own domain so that they stay
+readable while the core alone is in reset. If every read went through the
+core read register, a configuration register could only be read through a
+copy in the core, and a copy with a reset would return its reset value
+during a core reset (design review, finding F1).
+
+Write to effect
+~~~~~~~~~~~~~~~
+
+We count in core edges from two points. W is the ``clk_cfg`` edge at which
+the configuration side takes a write (the end of the cycle in which
+``AWREADY`` and ``WREADY`` are high), and ``W+1c`` is the first core edge
+after it. R is the ``clk_cfg`` edge at which the master first sees
+``BVALID`` high. It is ``W+2c`` for a configuration-domain write and
+``W+4c`` for a core-domain write, in every release.
+
+A setting's configuration register loads at W. In release 1.5 the core
+registers that use it read it directly and first load with it at ``W+1c``.
+In release 1.6 the copy loads at ``W+1c`` and the core registers at
+``W+2c``. The table gives that first core use, and for ``CONTROL`` also the
+first LMS update with the new fields, as core edges after W and after R
+(a negative figure is before R):
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - first core use
+     - 1.5, from W
+     - 1.5, from R
+     - 1.6, from W
+     - 1.6, from R
+   * - ``CONTROL`` LMS_EN, LMS_FREEZE, BYPASS
+     - the three LMS flip-flops
+     - 1
+     - -1
+     - 2
+     - 0
+   * - ``CONTROL`` TERR_INVERT
+     - each lane's sign register
+     - 1
+     - -1
+     - 2
+     - 0
+   * - ``CONTROL``, all four fields
+     - tap registers, first update with the new fields
+     - 2
+     - 0
+     - 3
+     - 1
+   * - ``CONTROL`` BYPASS
+     - the Farrow stages' bypass pipeline
+     - 1
+     - -1
+     - 2
+     - 0
+   * - ``DELAY``
+     - delay buffers' read address and valid tap
+     - 1
+     - -1
+     - 2
+     - 0
+   * - ``OFFSET``, ``OFFSET_CK``
+     - lane readers' hold count (used by the next align)
+     - 1
+     - -1
+     - 2
+     - 0
+   * - ``TONE_INC``, ``LOOP`` KH and KF, ``SCALE``, ``TONE_THR``,
+       ``SETTLE``
+     - tone tracker, unwrap, high-pass and scale
+     - 1
+     - -1
+     - 2
+     - 0
+   * - ``LOOP`` L and STEP
+     - regressor's selection, LMS update
+     - 1
+     - -1
+     - 2
+     - 0
+
+The four ``CONTROL`` fields still act together, so ``TERR_INVERT``'s first
+update with the new sign is 1 core cycle after the write's response
+(0 in release 1.5).
+
+A command leaves the configuration side as a strobe of one ``clk_cfg``
+cycle, with its word and tap select held in the write registers. Edge by
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - release 1.5
+     - release 1.6
+   * - W
+     - the strobe rises, and the core sees it as a pulse in
+       ``[W, W+1c)``
+     - the strobe rises
+   * - ``W+1c``
+     - ``align_q``, ``clear_q`` or ``tap_write_q`` loads, with the tap's
+       index and data
+     - the copies of strobe, word and select load. The strobe's copy is
+       high in ``[W+1c, W+3c)`` and ``jc_status`` makes its pulse in
+       ``[W+1c, W+2c)``
+   * - ``W+2c``
+     - the lane readers take the align (state and ``CAPTURE``),
+       ``status_q`` takes the clear, the tap register takes the write.
+       ``BVALID`` rises
+     - ``align_q``, ``clear_q`` or ``tap_write_q`` loads, with the tap's
+       index and data. ``BVALID`` rises
+   * - ``W+3c``
+     -
+     - the lane readers take the align (state and ``CAPTURE``),
+       ``status_q`` takes the clear, the tap register takes the write
+   * - ``W+4c``
+     - R
+     - R
+
+Each command therefore acts one core cycle later than in release 1.5, and
+its strobe keeps its one-core-cycle pulse and its alignment with its word.
+From the command's copy at ``W+1c`` to its first readable effect is
+2 core edges for all three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - path after the copy
+     - depth
+   * - ALIGN
+     - ``align_q``, then the lane's state and ``capture_q``
+     - 2
+   * - STATUS clear
+     - ``clear_q``, then ``status_q``
+     - 2
+   * - tap write
+     - ``tap_write_q`` with ``tap_index_q`` and ``tap_data_q``, then the
+       tap register
+     - 2
+
+The command word cannot change under a pending command, because the
+channel takes no new write before the response. The align's later steps
+(the hold, SETTLE and ALIGNED) follow from the lane's state, as in every
+release.
+
+Read snapshot
+~~~~~~~~~~~~~
+
+A read's address is registered at a ``clk_cfg`` edge A, ``ARREADY`` is high
+in the cycle that follows, and ``rdata_q`` loads at ``A+2c``. In release
+1.6 the core read register loads at ``A+1c`` with the core state of cycle
+``[A, A+1c)``, and ``rdata_q`` takes it at ``A+2c``. Release 1.5 sampled
+the state of ``[A+1c, A+2c)`` straight into ``rdata_q`` at ``A+2c``. So a
+core-domain read returns the state one core cycle earlier than before, and
+the latency in ``clk_cfg`` cycles does not change. Configuration-domain
+reads are unchanged.
+
+The earliest read that can follow a core-domain write's response has
+``ARVALID`` high from the edge at which ``BVALID`` rises, so its address
+is registered at ``A = W+4c``. It sees every core register that loaded at
+``W+4c`` or before, which bounds the depth from a command's copy
+(``W+1c``) to its readable effect at 3 core edges. Every command takes 2,
+so a read right after the response sees the command with one core cycle to
+spare. In release 1.5 the same read sampled ``[W+5c, W+6c)`` against an
+effect at ``W+2c``, three cycles to spare. One more register between a
+copy and its command's readable register would use up the spare, and a
+second would let that read return the state from before the command. A
+master that waits for the response handshake before it raises
+``ARVALID`` has two more core cycles in hand.
+
+Clock pair
+~~~~~~~~~~
+
+Earlier releases asked the chip for ``clk_cfg`` and ``clk_core`` in phase
+at the block's pins. From release 1.6 and ``bagan_jc_lr`` 1.1, ``clk_cfg``
+may arrive up to 40 ps later and up to 40 ps earlier than ``clk_core``,
+beyond the constraints' uncertainties between the pair (45 ps for setup,
+8 ps for hold). Both trees carry 5 % of on-chip variation, and they start
+at separate ports, so no common path is credited back. For trees near the
+350 ps target that costs about 35 ps at SS. Release 1.4's trees are
+208 ps and 176 ps at SS at their longest, so the figure has room. Sign-off
+shows the window on each routed layout with ``clk_cfg``'s source latency
+moved by +40 ps and by -40 ps in constraints of their own, setup at SS and
+hold at SS and FF, in the functional mode.
+
+A late ``clk_cfg`` launches the configuration-to-core paths late and
+captures the core-to-configuration paths late. An early one does the
+reverse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_cfg`` at the pins
+     - setup loaded
+     - hold loaded
+   * - 40 ps late
+     - configuration to core: copies, read address into the core
+       multiplexer
+     - core to configuration: core read register into ``rdata_q``, core
+       reset into ``core_reset_q``
+   * - 40 ps early
+     - core to configuration
+     - configuration to core
+
+A setup path between the pair has 833.33 - 45 - 40 - 35 = 713.3 ps for
+clock-to-output, logic, wire and setup. The classes of path and what each
+needs from that budget are below. Figures not read from the RTL are
+estimates, and the layouts' own figures will come from their run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - bits
+     - path
+     - setup
+     - hold
+   * - copies
+     - 184 (188 in ``bagan_jc_lr``)
+     - configuration register, wire, copy
+     - wire only, several hundred ps to spare wherever the copy is placed
+       (estimate)
+     - needs hold buffers
+   * - read address into the core multiplexer
+     - 10
+     - ``read_address_q``, decode, select fan-out to 31 words of 32 bits
+       (24 taps at ``TMF_TAPS`` 6 and the seven readable registers from
+       ``STATUS`` to ``ESTIMATE``), core read register
+     - the only deep path, about 150 ps left (estimate)
+     - several gates deep, no buffers expected (estimate)
+   * - core read register into ``rdata_q``
+     - 32
+     - core read register, the select by ``read_core_q``, the error gate,
+       ``rdata_q``'s load enable
+     - three gates, several hundred ps to spare (estimate)
+     - short, may need buffers
+   * - ``core_reset_q``
+     - 1
+     - last flip-flop of the core reset chain, its test-mode gate and
+       fan-out, an inverter, ``core_reset_q``
+     - a few gates, several hundred ps to spare (estimate)
+     - may need buffers
+
+The old worst paths, such as ``tone_inc`` into the unwrap, are now
+core-to-core paths from the copies, timed on one tree with the core's
+25 ps of setup uncertainty.
+
+Hold is what the window costs. At FF, with ``clk_cfg`` 40 ps early, a
+copy's path must hold for 8 + 40 = 48 ps plus the variation of both trees
+(5 % of each, about 10 ps for trees near 100 ps at FF as in release 1.4)
+and the copy's hold time. A configuration register's clock-to-output at FF
+is about 25 ps and the wire adds little, so each copy needs roughly 30 to
+45 ps of hold buffers on its input (estimate). The short
+core-to-configuration paths need the same when ``clk_cfg`` is late. The
+layout flow adds the window's 40 ps to the inter-clock hold and setup
+uncertainty in its own constraints, so its hold repair inserts these
+buffers, while sign-off keeps the functional constraints and moves the
+source latency.
+
+Cost
+~~~~
+
+``bagan_jc`` gains 216 flip-flops (184 copies and the 32-bit core read
+register) and ``bagan_jc_lr`` 220 (188 and 32), together with one or two
+hold buffers on each of about 220 short paths. As SDFHx1 scan flip-flops
+(0.3645 um2) the new registers take 79 um2 of the 14,637 um2 core of
+``bagan_jc`` and 80 um2 of the 15,419 um2 core of ``bagan_jc_lr``, so the
+starting utilization on the kept outlines rises by about half a point
+(0.54 and 0.52). Two to three hundred hold buffers of about 0.07 um2 add
+0.1 to 0.15 point more (estimate). Release 1.5's three LMS flip-flops were
+spares, and in release 1.6 they are function cells like the copies.
