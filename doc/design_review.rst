@@ -291,3 +291,45 @@ The plan of the long-reach derivative ``bagan_jc_lr`` had five findings.
      - 512 more flip-flops, and only the select can shrink.
      - first synthesis: 7,479 registers against release 1.3's 6,911, in
        ``doc/plan.rst`` (Derivative ``bagan_jc_lr``, Size)
+
+Review of release 1.6's plan
+----------------------------
+
+The plan of release 1.6 and ``bagan_jc_lr`` 1.1, which registers the
+configuration crossing on the core side, had one finding, and the plan was
+changed as its fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - medium
+     - With ``rst_cfg_n`` high and ``rst_core_n`` low, a write of
+       ``DELAY`` (0x3C3C3C3C) is accepted with OKAY, as the interface
+       allows for a configuration-domain register. If every read went
+       through the core multiplexer and the core read register, the read
+       would reach ``DELAY`` only through its copy, held in reset, and
+       return the reset value with OKAY. Release 1.5 returns 0x3C3C3C3C.
+     - Configuration-domain registers are read back in ``clk_cfg``
+       through their own multiplexer. ``rdata_q`` takes that one or the
+       core read register, chosen by a decoded bit registered with the read
+       address (``read_core_q``). Core-domain addresses keep SLVERR during
+       a core reset.
+     - bench:crossing_core_reset holds the core alone in reset, writes
+       every configuration-domain register and reads each back during the
+       reset and in the first ``clk_cfg`` cycle after it, expecting the
+       written values with OKAY, and SLVERR with read data 0 from the
+       core-domain addresses. Its bad input in ``tests/cases/crossing/``
+       reads the configuration registers through copies held in reset and
+       must fail. The four-state reset run on each patched RTL releases
+       every reset and checks that no output is unknown afterwards, with
+       the copies and the core read register, which take no reset,
+       starting unknown. Run in ``crossing-bench``,
+       ``crossing-bench-bad``, ``lr-crossing-bench`` and
+       ``lr-crossing-bench-bad``

@@ -99,8 +99,9 @@ AXI4-Lite behaviour
   write address without its data, or data without its address, waits.
 * The write response follows one cycle after the write is taken for an
   address below ``0x100``, and two cycles after it for every address from
-  ``0x100`` up (refused and unmapped ones too), by which time a command has
-  acted in the core. ``BVALID`` stays high until ``BREADY``.
+  ``0x100`` up (refused and unmapped ones too). A command has acted in the
+  core by the ``clk_cfg`` edge at which the master first sees ``BVALID``.
+  ``BVALID`` stays high until ``BREADY``.
 * A read is taken in the cycle after ``ARVALID`` is first seen high with no
   read data waiting (``ARREADY`` high in that cycle). Read data follows one
   cycle later and stays until ``RREADY``.
@@ -263,14 +264,22 @@ Core domain (SLVERR while the core is in reset, reset by ``rst_core_n``):
        sign-extended to 32 bits; ``k`` from ``TMF_TAPS`` up answers SLVERR
      - 0
 
-``TERR_INVERT`` (from release 1.1) acts on the first LMS update in the core
-cycle that ends with the ``clk_cfg`` edge at which the master first sees
-``BVALID`` of the ``CONTROL`` write, so the first update with the new sign is
-0 core cycles after the write's response (2 core cycles after the write is
-taken). From release 1.5, ``LMS_EN``, ``LMS_FREEZE`` and ``BYPASS`` of the
-same write act on the LMS in that same cycle, so the four fields of one
-write take effect together and writes need no order. ``BYPASS`` keeps its
-timing at the Farrow outputs.
+``TERR_INVERT`` (from release 1.1) first acts on the LMS update of a core
+cycle that is fixed by the ``clk_cfg`` edge at which the master first sees
+``BVALID`` of the ``CONTROL`` write. In releases 1.1 to 1.5 and
+``bagan_jc_lr`` 1.0 it is the core cycle that ends with that edge, so the
+first update with the new sign is 0 core cycles after the write's response
+(2 core cycles after the write is taken). In release 1.6 and
+``bagan_jc_lr`` 1.1 every setting reaches the core through a core register
+of its own, and it is the core cycle that begins with that edge, 1 core
+cycle after the write's response (3 after the write is taken). From
+release 1.5, and in every ``bagan_jc_lr`` release, ``LMS_EN``,
+``LMS_FREEZE`` and ``BYPASS`` of the same write act on the LMS in the same
+cycle as ``TERR_INVERT``, so the four fields of one write take effect
+together and writes need no order. ``BYPASS`` keeps its own timing at the
+Farrow outputs. In release 1.6 and ``bagan_jc_lr`` 1.1 every other field
+and every command also acts exactly one core cycle later than in release
+1.5.
 
 In releases 1.1 to 1.4, ``LMS_EN``, ``LMS_FREEZE`` and ``BYPASS`` act on the
 LMS one core cycle earlier than ``TERR_INVERT``, so a write that enables the
@@ -278,6 +287,14 @@ LMS and sets a lane's bit together gives that lane one update with the old
 sign. To avoid it on those releases, set ``TERR_INVERT`` before enabling the
 LMS, or with ``LMS_FREEZE`` set. A zero error gives no update whatever the
 bit.
+
+A read of a core-domain register returns the core's state in one core
+cycle of the ``clk_cfg`` cycle in which ``ARREADY`` is high. In release 1.6
+and ``bagan_jc_lr`` 1.1 it is the first of those two core cycles, taken
+through a core read register, and in earlier releases it is the second, so
+the snapshot is one core cycle earlier. The read latency in ``clk_cfg``
+cycles is the same in every release, and configuration-domain registers are
+read as before.
 
 Where requests meet
 -------------------
@@ -293,14 +310,32 @@ Where requests meet
    * - AXI read and write taken in the same cycle, different registers
      - both complete; order free
    * - tap write in the same core cycle as an LMS update of that tap
-     - the write wins; that update is lost
+     - the write wins and that update is lost. In release 1.6 and
+       ``bagan_jc_lr`` 1.1 the write reaches the tap one core cycle later
+       than before, so it meets the update of that later cycle
    * - tap read while the LMS runs
      - returns the tap as it was in one core cycle of the read's
-       configuration cycle
+       configuration cycle (the first in release 1.6 and ``bagan_jc_lr``
+       1.1, the second before)
    * - ``STATUS`` clear in the same core cycle as an event of that bit
-     - the event wins and the bit stays set
+     - the event wins and the bit stays set. In release 1.6 and
+       ``bagan_jc_lr`` 1.1 the clear acts one core cycle later than before
    * - ``STATUS`` clear of a bit with no event in that cycle
      - cleared; the clear lasts exactly one core cycle
+   * - read of a core-domain register that follows a write's response,
+       with ``ARVALID`` raised as early as the cycle in which ``BVALID``
+       rises
+     - sees the command's effect (a cleared bit, the written tap, the
+       align's ``CAPTURE`` and state). Release 1.6 and ``bagan_jc_lr`` 1.1
+       have one core cycle to spare, earlier releases three
+   * - back-to-back writes, each presented in the cycle after the previous
+       response
+     - each acts in the order of the writes. In release 1.6 and
+       ``bagan_jc_lr`` 1.1 each acts exactly one core cycle later than in
+       release 1.5
+   * - setting written before a command that uses it (``OFFSET`` before
+       ``ALIGN``)
+     - the command uses the new setting
    * - align command during traffic, lane not selected
      - the lane is left alone, its data and latency unchanged
    * - align command on a lane in HOLD or SETTLE
@@ -311,8 +346,12 @@ Where requests meet
      - each acts in its own core cycle, in the order of the writes
    * - any access to a core-domain address while the core is in reset
      - SLVERR, no effect, read data 0
-   * - configuration-domain access while the core is in reset
-     - normal
+   * - configuration-domain write and read while the core alone is in
+       reset
+     - accepted with OKAY, and read back as written during the reset and
+       in the first ``clk_cfg`` cycle after it. The core uses the value
+       when it leaves reset (in release 1.6 and ``bagan_jc_lr`` 1.1 through
+       its copy, which loads in every core cycle)
    * - AXI access while ``rst_cfg_n`` is low
      - no handshake: ready and valid outputs are low
    * - converter reset during traffic
