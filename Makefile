@@ -360,3 +360,4 @@ include flow/crossing.mk
 include flow/long_reach_crossing.mk
 include scripts/ir_trial.mk
 include eco/align_bench.mk
+include scripts/clock_pair.mk
