@@ -230,14 +230,14 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early_place
 
 
-# Whole sign-off from the sources: release 1.0, the ECO on its routed
-# database (release 1.1), the gated layout (release 1.2), its 1.2 GHz
-# grade (release 1.3), that grade with spare cells (release 1.4) and the
-# metal-only change on it (release 1.5), the long-reach derivative
-# bagan_jc_lr, the own checks on the seven layouts with their bad inputs,
-# the netlists' equivalence, the derivative's bench, and the seven
-# configurations. The steps run one after the other, never beside each
-# other or beside a seeded DRC run, with pinned thread counts, so that the
+# Sign-off from the sources. make signoff rebuilds releases 1.0 to 1.5 and
+# bagan_jc_lr 1.0 and compares their DEFs with the released ones, lays out
+# the current releases (1.6 and bagan_jc_lr 1.1), runs their own checks with
+# the bad inputs, equivalence, bench runs and hand-off checks, their whole
+# sign-offs and the clock pair. make signoff-all then adds the earlier
+# releases' own checks and equivalence and the whole sign-off of every
+# configuration. The steps run one after the other, never beside each other
+# or beside a seeded DRC run, with pinned thread counts, so that the
 # machine's memory bounds no step. Each step prints its wall time and the
 # largest resident size of any one of its processes.
 SIGNOFF_THREADS ?= 12
@@ -247,6 +247,7 @@ SIGNOFF_ECO_THREADS ?= 8
 signoff_step = @echo "signoff step $(1): start $$(date -u +%T)"; \
   /usr/bin/time -f "signoff step $(1): %e s, largest process %M kB" $(2)
 
+.PHONY: signoff signoff-all signoff-earlier released-defs released-defs-bad
 signoff:
 	$(call signoff_step,release-1.0-layout,$(MAKE) --no-print-directory $(final_dir)/$(DESIGN_NAME).gds $(SYNTH_NETLIST) $(macro_views))
 	$(call signoff_step,release-1.1-layout,$(MAKE) --no-print-directory eco-layout eco-synth-patch)
@@ -255,6 +256,41 @@ signoff:
 	$(call signoff_step,release-1.4-layout,$(MAKE) --no-print-directory spare-layout)
 	$(call signoff_step,release-1.5-layout,$(MAKE) --no-print-directory align-layout align-synth)
 	$(call signoff_step,lr-1.0-layout,$(MAKE) --no-print-directory lr-layout)
+	$(call signoff_step,released-defs,$(MAKE) --no-print-directory released-defs released-defs-bad)
+	$(call signoff_step,release-1.6-layout,$(MAKE) --no-print-directory crossing-layout)
+	$(call signoff_step,lr-1.1-layout,$(MAKE) --no-print-directory lr-crossing-layout)
+	$(call signoff_step,crossing-checks,$(MAKE) --no-print-directory crossing-checks)
+	$(call signoff_step,crossing-equiv,$(MAKE) --no-print-directory crossing-equiv crossing-equiv-bad)
+	$(call signoff_step,crossing-bench,$(MAKE) --no-print-directory crossing-model crossing-bench crossing-bench-bad)
+	$(call signoff_step,crossing-handoff,$(MAKE) --no-print-directory crossing-handoff-checks)
+	$(call signoff_step,lr-crossing-checks,$(MAKE) --no-print-directory lr-crossing-checks)
+	$(call signoff_step,lr-crossing-equiv,$(MAKE) --no-print-directory lr-crossing-equiv lr-crossing-equiv-bad)
+	$(call signoff_step,lr-crossing-bench,$(MAKE) --no-print-directory lr-crossing-model lr-crossing-bench lr-crossing-bench-bad)
+	$(call signoff_step,lr-crossing-handoff,$(MAKE) --no-print-directory lr-crossing-handoff-checks)
+	$(call signoff_step,signoff-1.6,signoff run signoff/$(DESIGN_NAME)-crossing.toml -j $(SIGNOFF_THREADS) --out $(CROSSING_DIR)/signoff_full)
+	$(call signoff_step,signoff-lr-1.1,signoff run signoff/$(LR_TOP)-crossing.toml -j $(SIGNOFF_THREADS) --out $(LRC_DIR)/signoff_full)
+	$(call signoff_step,clock-pair,$(MAKE) --no-print-directory clock-pair CLOCK_PAIR_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,crossing-table-range,$(MAKE) --no-print-directory crossing-table-range lr-crossing-table-range)
+
+# The released DEFs of releases 1.0 to 1.5 and bagan_jc_lr 1.0, and once a
+# copy with one changed byte, which must fail
+released_defs = sed 's| build/| $(BUILD)/|' runs/released_defs.sha256
+
+released-defs:
+	$(released_defs) | sha256sum -c
+
+released-defs-bad:
+	mkdir -p $(BUILD)/released_defs_bad
+	sed '1s/^VERSION/VERSIoN/' $(BUILD)/final/$(DESIGN_NAME).def > $(BUILD)/released_defs_bad/$(DESIGN_NAME).def
+	$(released_defs) | sed '1s| [^ ]*$$| $(BUILD)/released_defs_bad/$(DESIGN_NAME).def|' > $(BUILD)/released_defs_bad/list.sha256
+	$(call expect_failure,sha256sum -c $(BUILD)/released_defs_bad/list.sha256,$(BUILD)/released_defs_bad/report.txt,: FAILED$$)
+
+# every configuration: the earlier releases' own checks and equivalence,
+# the clock pair on the earlier layouts, and nine whole sign-offs
+signoff-all: signoff
+	$(MAKE) --no-print-directory signoff-earlier
+
+signoff-earlier:
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks check-reset-x-bad check-cells-bad)
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
 	$(call signoff_step,power-checks,$(MAKE) --no-print-directory power-checks)
@@ -269,6 +305,7 @@ signoff:
 	$(call signoff_step,lr-equiv,$(MAKE) --no-print-directory lr-equiv lr-equiv-bad)
 	$(call signoff_step,lr-bench,$(MAKE) --no-print-directory lr-bench lr-bench-160-bad lr-delay-change-bad lr-align-random-1.5)
 	$(call signoff_step,lr-handoff,$(MAKE) --no-print-directory lr-handoff-checks lr-pin-order lr-pin-order-bad)
+	$(call signoff_step,clock-pair-bad,$(MAKE) --no-print-directory clock-pair-bad CLOCK_PAIR_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
 	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_ECO_THREADS) --out $(ECO_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.2,signoff run signoff/$(DESIGN_NAME)-power.toml -j $(SIGNOFF_THREADS) --out $(POWER_DIR)/signoff_full)
