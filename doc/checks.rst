@@ -131,6 +131,26 @@ it does not wire, so their outputs are now reported as unloaded too. A
 block without a reference layout (``SPARE_REFERENCE_DEF`` empty) runs the
 bad inputs against the checked layout's own DEF.
 
+Release 1.6 and bagan_jc_lr 1.1 are new layouts of the RTL with the
+registered configuration crossing. They get the same checks, the floorplan
+and scan check and the spare check (``make crossing-checks`` and ``make
+lr-crossing-checks``, results in ``build/crossing/checks`` and
+``build/long_reach_crossing/checks``), with each release's patched RTL for
+the four-state simulation and each layout's own placed database for the
+placement gate. Both also run ``check-scan-shift-bad`` on their own
+netlist. No spare is used
+in either layout, so ``SPARE_USED`` is empty and the spare check is given no
+reference layout (``SPARE_REFERENCE_DEF`` empty). Release 1.4's DEF would be
+the wrong reference, because both layouts place their spare groups anew.
+The bad inputs that bring their own used list therefore compare with the
+checked layout's own DEF. A later metal-only change of either release takes
+that release's final DEF as its reference.
+
+bagan_jc_lr 1.1 freezes bagan_jc_lr 1.0's die, core and pins instead of
+drawing its outline with ``PIN_RESPACE``, so ``check-floorplan-respace-bad``
+does not apply to it. ``lr-crossing-floorplan-bad`` runs bagan_jc's planted
+faults on its placed DEF instead (see the table under Other checks).
+
 Checks of the ECO and the release
 ---------------------------------
 
@@ -252,6 +272,29 @@ Checks of the ECO and the release
      - release 1.2's abstract against release 1.1's: outline, pins, layers
        and shapes
      - ``power-lef-compare-bad``: ``out_xi_data[0]`` one track up
+   * - ``crossing-equiv``, ``lr-crossing-equiv``
+     - the routed netlists of release 1.6 and bagan_jc_lr 1.1, spares and
+       scan included, each against its patched RTL with the hints of the
+       synthesis that its layout started from, clock gates read as enables
+       (about 15 s each at 4 threads); the proof stops after 3600 s and the
+       run is killed after 4200 s, and either ends in a failure
+     - ``crossing-equiv-bad``, ``lr-crossing-equiv-bad``: the data input of
+       the core read register's bit 0 (``u_crossing.read_data[0]``) tied
+       low, one line of the netlist (``tests/cases/crossing_equiv_bad.sed``);
+       the tool must find the difference at ``s_axi_rdata[0]``
+   * - ``crossing-lef-compare``
+     - release 1.6's abstract against release 1.4's, which is written again
+       from release 1.4's final layout into ``build/crossing/reference`` so
+       that no earlier hand-off is needed: outline, pins, layers and shapes
+     - ``crossing-lef-compare-bad``: ``out_xi_data[0]`` one track up
+       (``tests/cases/lef_compare_bad.sed``)
+   * - ``lr-crossing-lef-compare``, ``lr-crossing-pin-order``
+     - bagan_jc_lr 1.1's abstract against bagan_jc_lr 1.0's, written again
+       from its final layout into ``build/long_reach_crossing/reference``:
+       outline, pins, layers and shapes, then the pins by edge and order
+     - ``lr-crossing-pin-order-bad``: ``clk_adc_x`` and ``clk_adc_y``
+       swapped (``tests/cases/pin_order_bad.sed``), reported as a west edge
+       out of order
 
 Scan shift
 ----------
@@ -352,6 +395,13 @@ and each is shown to fail on a planted input as well:
    * - floorplan stage
      - stops when the netlist needs more than 56 % of the frozen core
      - ``check-floorplan-fit-bad`` (CI), a core 8 % narrower
+   * - ``lr-crossing-floorplan-bad``
+     - the floorplan check on bagan_jc_lr 1.1's placed DEF, with the
+       derivative's spare prefix and delay buffer cell
+     - bagan_jc's planted faults (``tests/cases/floorplan_bad.sed`` and
+       ``floorplan_bad.settings.mk``); the settings, macros, keep-outs, pins
+       and scan must each fail, and no spare flip-flop or delay buffer may
+       be reported
    * - ``ci-sync-random`` (CI)
      - bench runs ``align`` and ``reset_adc`` with random synchronizer
        resolution on four seeds (``tb/README.rst``)
@@ -453,6 +503,14 @@ layout's read-back path of 1.67 ns, which moved by 50.3 ps with the
 hand-off SPEF. That is an extraction difference, since the same path moved
 by 0.5 ps with sign-off's SPEF. The hand-off notes (``doc/handoff.rst``)
 give release 1.0's figures and the sources of the difference.
+
+Release 1.6 and bagan_jc_lr 1.1 write their hand-off views beside each
+layout, in ``build/crossing/views/handoff`` and
+``build/long_reach_crossing/views/handoff``, as release 1.5 does (``make
+crossing-handoff-checks``, ``make lr-crossing-handoff-checks``).
+``crossing-sdc-readback`` and ``crossing-table-range``, and the same targets
+with ``lr-crossing-``, read the parasitics of each release's own sign-off run
+in ``build/crossing/signoff_full`` and ``build/long_reach_crossing/signoff_full``.
 
 Jitter figures
 --------------

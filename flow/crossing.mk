@@ -63,3 +63,84 @@ crossing-pdn crossing-ir crossing-place crossing-cts crossing-groute crossing-ro
 
 crossing-layout: crossing-floorplan
 	$(crossing_make) final macro-views
+
+# own checks on release 1.6
+# No spare is used in this layout, so the spare check has no reference
+# layout, and its bad inputs compare their planted used spares with this
+# layout's own DEF. The placement stage is read as it stands (-o), so a
+# check never starts a layout stage.
+crossing_final_dir := $(CROSSING_DIR)/final
+CROSSING_CHECK_DIR := $(CROSSING_DIR)/checks
+
+.PHONY: crossing-checks
+crossing-checks: $(CROSSING_SRC)/rtl/files.f
+	test -f $(crossing_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.6 layout: run make crossing-layout"; exit 1; }
+	$(MAKE) --no-print-directory checks check-scan-shift-bad check-reset-x-bad check-cells-bad check-spares check-spares-bad \
+	  CHECK_DIR=$(CROSSING_CHECK_DIR) FLOW_VARIANT=$(CROSSING) SPARE_REFERENCE_DEF= \
+	  CHECK_NETLIST=$(crossing_final_dir)/$(DESIGN_NAME).v CHECK_DB=$(crossing_final_dir)/$(DESIGN_NAME).odb \
+	  PLACE_DB=$(CROSSING_DIR)/place/placed.odb \
+	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(CROSSING_SRC)/rtl/files.f | tr '\n' ' ')"
+	$(crossing_make) -o $(CROSSING_DIR)/place/placed.odb check-floorplan
+
+# hand-off views and their checks
+# The views are written beside the layout in $(CROSSING_DIR)/views, by a
+# make whose own layout stages are never started. The abstract must equal
+# release 1.4's.
+crossing_views = $(MAKE) --no-print-directory FLOW_VARIANT=$(CROSSING) BUILD=$(CROSSING_DIR)/views \
+                 handoff_final=$(crossing_final_dir) SYNTH_NETLIST=$(CROSSING_SYNTH_NETLIST) -o $(CROSSING_SYNTH_NETLIST) \
+                 ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
+crossing_lef = $(CROSSING_DIR)/views/handoff/$(DESIGN_NAME).lef
+
+.PHONY: crossing-handoff crossing-handoff-checks crossing-reference crossing-lef-compare crossing-lef-compare-bad \
+        crossing-sdc-readback crossing-table-range crossing-layout-picture
+crossing-handoff:
+	test -f $(crossing_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.6 layout: run make crossing-layout"; exit 1; }
+	$(crossing_views) handoff
+
+crossing-handoff-checks: crossing-handoff
+	$(crossing_views) check-abstract compare-views
+	$(MAKE) --no-print-directory crossing-lef-compare crossing-lef-compare-bad
+
+# Release 1.4's abstract is written again from its final layout into this
+# release's folder, by the same script, so that the comparison needs no
+# earlier hand-off and leaves release 1.4's views alone.
+crossing_reference = $(MAKE) --no-print-directory FLOW_VARIANT=spare BUILD=$(CROSSING_DIR)/reference \
+                     handoff_final=$(spare_final_dir) SYNTH_NETLIST=$(FAST_SYNTH_NETLIST) -o $(FAST_SYNTH_NETLIST) \
+                     ECO_HANDOFF_NESTED=1 POWER_HANDOFF_NESTED=1 FAST_HANDOFF_NESTED=1 SPARE_HANDOFF_NESTED=1 ALIGN_HANDOFF_NESTED=1
+crossing_reference_lef = $(CROSSING_DIR)/reference/handoff/$(DESIGN_NAME).lef
+
+crossing-reference:
+	test -f $(spare_final_dir)/$(DESIGN_NAME).gds || { echo "no release 1.4 layout: run make spare-layout"; exit 1; }
+	$(crossing_reference) $(crossing_reference_lef)
+
+crossing-lef-compare: crossing-reference
+	python3 scripts/compare_lef.py $(crossing_reference_lef) $(crossing_lef)
+
+# A pin moved by one track must be caught.
+crossing-lef-compare-bad: crossing-reference
+	mkdir -p $(CROSSING_DIR)/lef_bad
+	sed -f tests/cases/lef_compare_bad.sed $(crossing_lef) > $(CROSSING_DIR)/lef_bad/$(DESIGN_NAME).lef
+	! cmp -s $(crossing_lef) $(CROSSING_DIR)/lef_bad/$(DESIGN_NAME).lef
+	$(call expect_failure,python3 scripts/compare_lef.py $(crossing_reference_lef) \
+	  $(CROSSING_DIR)/lef_bad/$(DESIGN_NAME).lef,$(CROSSING_DIR)/lef_bad/report.txt,FAIL pin out_xi_data\[0\] differs)
+
+# These two read the parasitics of release 1.6's sign-off run.
+crossing-sdc-readback:
+	$(crossing_views) macro-views sdc-readback READBACK_FINAL=$(crossing_final_dir) \
+	  READBACK_HANDOFF=$(CROSSING_DIR)/views/handoff READBACK_SIGNOFF=$(CROSSING_DIR)/signoff_full \
+	  READBACK_DIR=$(CROSSING_DIR)/sdc_readback
+
+crossing-table-range:
+	$(MAKE) --no-print-directory table-range TABLE_RANGE_DB=$(crossing_final_dir)/$(DESIGN_NAME).odb \
+	  TABLE_RANGE_SPEF_DIR=$(CROSSING_DIR)/signoff_full/parasitics TABLE_RANGE_SDC=$(FAST_FUNC_SDC) \
+	  TABLE_RANGE_MACROS='$(CROSSING_DIR)/macros/fakeregfile_32x46.lib $(CROSSING_DIR)/macros/fakeregfile_64x64.lib' \
+	  TABLE_RANGE_DIR=$(CROSSING_DIR)/table_range TABLE_RANGE_OPTIONS=--allow-below
+
+# layout and clock-tree pictures
+# The final DEF is read as it stands (-o), so the pictures are drawn anew
+# each time from a fresh folder.
+crossing-layout-picture:
+	test -f $(crossing_final_dir)/$(DESIGN_NAME).def || { echo "no release 1.6 layout: run make crossing-layout"; exit 1; }
+	rm -rf $(CROSSING_DIR)/pictures
+	$(crossing_make) -o $(crossing_final_dir)/$(DESIGN_NAME).def layout-picture \
+	  LAYOUT_PICTURE=doc/layout_crossing.png CLOCK_PICTURE=doc/clock_trees_crossing.png
