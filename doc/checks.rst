@@ -511,6 +511,12 @@ crossing-handoff-checks``, ``make lr-crossing-handoff-checks``).
 ``crossing-sdc-readback`` and ``crossing-table-range``, and the same targets
 with ``lr-crossing-``, read the parasitics of each release's own sign-off run
 in ``build/crossing/signoff_full`` and ``build/long_reach_crossing/signoff_full``.
+On release 1.6 all 72 figures pass. On bagan_jc_lr 1.1, 71 of the 72 pass.
+``clk_cfg`` setup at SS in the shift mode reads 3476.8 ps in sign-off and
+3482.2 ps in the control session, 1.4 ps beyond the control tolerance. The
+path is the same on every side, from ``s_axi_arvalid`` to
+``u_regs.rdata_q[21]``, with 1.63 ns of arrival, and the hand-off side stays
+within its tolerance (3475.1 ps). The item is open.
 
 Jitter figures
 --------------
