@@ -64,3 +64,18 @@ endif
 	  cp $(INTEGRATION_DIR)/$$table.rst $(INTEGRATION_DOC)/$$table.inc; \
 	done
 	@cat $(integration_tables)
+
+# Release 1.6 and bagan_jc_lr 1.1, from their final layouts, hand-off views
+# and whole sign-off runs
+.PHONY: crossing-integration-figures lr-crossing-integration-figures
+crossing-integration-figures:
+	$(crossing_views) integration-figures INTEGRATION_DOC=doc/integration/crossing \
+	  INTEGRATION_DB=$(crossing_final_dir)/$(DESIGN_NAME).odb INTEGRATION_DEF=$(crossing_final_dir)/$(DESIGN_NAME).def \
+	  INTEGRATION_SPEF=$(crossing_final_dir)/final.spef INTEGRATION_NETLIST=$(crossing_final_dir)/$(DESIGN_NAME).v \
+	  INTEGRATION_SIGNOFF=$(CROSSING_DIR)/signoff_full/report.json
+
+lr-crossing-integration-figures:
+	$(lrc_views) integration-figures INTEGRATION_DOC=doc/integration/long_reach_crossing \
+	  INTEGRATION_DB=$(lrc_final_dir)/$(LR_TOP).odb INTEGRATION_DEF=$(lrc_final_dir)/$(LR_TOP).def \
+	  INTEGRATION_SPEF=$(lrc_final_dir)/final.spef INTEGRATION_NETLIST=$(lrc_final_dir)/$(LR_TOP).v \
+	  INTEGRATION_SIGNOFF=$(LRC_DIR)/signoff_full/report.json
