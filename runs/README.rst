@@ -339,3 +339,15 @@ short record beside this table.
      - 0
      - 50,070
      - 7,360
+   * - :doc:`r31_crossing_layouts`
+     - 2f34fb5 (RTL), d2dd20b (flow)
+     - first layouts of release 1.6 and ``bagan_jc_lr`` 1.1, whole sign-off
+       of each (all but ``record`` pass), the clock pair at +40 and -40 ps
+       on the new and the earlier layouts
+     - +13.4 and +13.2 (sign-off, 833.33 ps)
+     - 0
+     - +7.8 and +11.9 FF (sign-off)
+     - 0
+     - 0
+     - 48,652 and 50,934
+     - 7,129 and 7,511
