@@ -24,6 +24,8 @@ $(CROSSING_SRC)/rtl/files.f: $(CROSSING_DIR)/src.sha
 	for p in $(ECO_PATCHES) $(ALIGN_PATCHES) $(CROSSING_PATCHES); do patch -d $(CROSSING_SRC) -p1 --no-backup-if-mismatch -s < $$p || exit 1; done
 	sed -i 's|^rtl/|$(CROSSING_SRC)/rtl/|' $@
 
+include eco/crossing/bench.mk
+
 # The layouts' flow constraints source release 1.3's, which therefore join
 # the stage inputs.
 ifeq ($(SDC_FILE),constraints/crossing_flow.sdc)

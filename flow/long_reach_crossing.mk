@@ -24,6 +24,8 @@ $(LRC_SRC)/rtl/files.f: $(LRC_DIR)/src.sha
 	for p in $(ECO_PATCHES) $(ALIGN_PATCHES) $(LR_PATCHES) $(LRC_PATCHES); do patch -d $(LRC_SRC) -p1 --no-backup-if-mismatch -s < $$p || exit 1; done
 	sed -i 's|^rtl/|$(LRC_SRC)/rtl/|' $@
 
+include derivative/long_reach_crossing/bench.mk
+
 LRC_SYNTH_DIR     := $(LRC_DIR)/synth
 LRC_SYNTH_NETLIST := $(LRC_SYNTH_DIR)/$(LR_TOP).v
 include tools/crossing_synth.mk
