@@ -146,3 +146,8 @@ crossing-layout-picture:
 	rm -rf $(CROSSING_DIR)/pictures
 	$(crossing_make) -o $(crossing_final_dir)/$(DESIGN_NAME).def layout-picture \
 	  LAYOUT_PICTURE=doc/layout_crossing.png CLOCK_PICTURE=doc/clock_trees_crossing.png
+
+# the locked limits and the configuration that includes them, without a layout
+.PHONY: crossing-lock
+crossing-lock: crossing-src
+	signoff run signoff/$(DESIGN_NAME)-crossing.toml --only lock,design --out $(CROSSING_DIR)/ci_lock

@@ -163,3 +163,8 @@ lr-crossing-layout-picture:
 	rm -rf $(LRC_DIR)/pictures
 	$(lrc_make) -o $(lrc_final_dir)/$(LR_TOP).def layout-picture \
 	  LAYOUT_PICTURE=doc/layout_long_reach_crossing.png CLOCK_PICTURE=doc/clock_trees_long_reach_crossing.png
+
+# the locked limits and the configuration that includes them, without a layout
+.PHONY: lr-crossing-lock
+lr-crossing-lock: lr-crossing-src
+	signoff run signoff/$(LR_TOP)-crossing.toml --only lock,design --out $(LRC_DIR)/ci_lock

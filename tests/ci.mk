@@ -1,11 +1,10 @@
 # Checks run on every landing. Each step is a make target so that a failure
-# names itself; `make ci` runs them all and stops at none. The lock checks of
-# release 1.6 and bagan_jc_lr 1.1 go on their lines once they have targets.
+# names itself; `make ci` runs them all and stops at none.
 
 CI_STEPS = ci-model ci-unit ci-bench eco-model eco-bench eco-bench-bad eco-equiv align-model align-bench-test align-bench-bad \
            lr-lock lr-model lr-bench-test lr-bench-160-bad lr-delay-change-bad \
-           crossing-model crossing-bench-test crossing-bench-bad \
-           lr-crossing-model lr-crossing-bench-test lr-crossing-bench-bad \
+           crossing-lock crossing-model crossing-bench-test crossing-bench-bad \
+           lr-crossing-lock lr-crossing-model lr-crossing-bench-test lr-crossing-bench-bad \
            ci-sync-random ci-sync-random-bad place \
            check-floorplan check-floorplan-bad \
            check-floorplan-fit-bad \
