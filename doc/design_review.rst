@@ -330,6 +330,11 @@ changed as its fix says.
        must fail. The four-state reset run on each patched RTL releases
        every reset and checks that no output is unknown afterwards, with
        the copies and the core read register, which take no reset,
-       starting unknown. Run in ``crossing-bench``,
-       ``crossing-bench-bad``, ``lr-crossing-bench`` and
-       ``lr-crossing-bench-bad``
+       starting unknown. ``crossing-bench`` and ``lr-crossing-bench``
+       pass the run on releases 1.6 and ``bagan_jc_lr`` 1.1, and
+       ``crossing-bench-bad`` and ``lr-crossing-bench-bad`` see the bad
+       input fail it with 30 errors, all reset values read during or just
+       after the core reset (r32). The four-state reset run
+       (``crossing-checks``, ``lr-crossing-checks``) passes on both, but
+       it releases the core and configuration resets together before its
+       random reads, so it does not repeat the F1 case
