@@ -38,6 +38,29 @@ bagan_jc-align,setup_slack_ns,0.009876
 bagan_jc-align,synth_cells,40757
 bagan_jc-align,timed_endpoints,36153
 bagan_jc-align,wire_length_um,239567
+bagan_jc-crossing,bench_ck_latency_cycles,25
+bagan_jc-crossing,bench_control_align_bypass_latency_cycles,1
+bagan_jc-crossing,bench_control_align_enable_latency_cycles,1
+bagan_jc-crossing,bench_control_align_freeze_latency_cycles,1
+bagan_jc-crossing,bench_control_align_invert_latency_cycles,1
+bagan_jc-crossing,bench_crossing_align_read_cycles,4
+bagan_jc-crossing,bench_crossing_status_clear_read_cycles,4
+bagan_jc-crossing,bench_crossing_tap_write_read_cycles,4
+bagan_jc-crossing,bench_jitter_removed_db,9.15
+bagan_jc-crossing,bench_samples_per_cycle,16
+bagan_jc-crossing,cell_area_um2,7129.26
+bagan_jc-crossing,core_area_um2,14637.4
+bagan_jc-crossing,die_area_um2,15764.6
+bagan_jc-crossing,excepted_endpoints,298
+bagan_jc-crossing,exceptions,11
+bagan_jc-crossing,hold_slack_ns,0.00778
+bagan_jc-crossing,max_delays_ns,0.5
+bagan_jc-crossing,period_ns,0.83333
+bagan_jc-crossing,power_mw,60.8693
+bagan_jc-crossing,setup_slack_ns,0.013373
+bagan_jc-crossing,synth_cells,41593
+bagan_jc-crossing,timed_endpoints,37247
+bagan_jc-crossing,wire_length_um,237231
 bagan_jc-fast,bench_ck_latency_cycles,25
 bagan_jc-fast,bench_jitter_removed_db,9.15
 bagan_jc-fast,bench_polarity_jitter_removed_db,9.68
