@@ -162,3 +162,27 @@ bagan_jc_lr,setup_slack_ns,0.003382
 bagan_jc_lr,synth_cells,41618
 bagan_jc_lr,timed_endpoints,39006
 bagan_jc_lr,wire_length_um,239216
+bagan_jc_lr-crossing,bench_ck_latency_cycles,25
+bagan_jc_lr-crossing,bench_control_align_bypass_latency_cycles,1
+bagan_jc_lr-crossing,bench_control_align_enable_latency_cycles,1
+bagan_jc_lr-crossing,bench_control_align_freeze_latency_cycles,1
+bagan_jc_lr-crossing,bench_control_align_invert_latency_cycles,1
+bagan_jc_lr-crossing,bench_crossing_align_read_cycles,4
+bagan_jc_lr-crossing,bench_crossing_status_clear_read_cycles,4
+bagan_jc_lr-crossing,bench_crossing_tap_write_read_cycles,4
+bagan_jc_lr-crossing,bench_lag160_jitter_removed_db,8.87
+bagan_jc_lr-crossing,bench_lag160_nominal_jitter_removed_db,8.87
+bagan_jc_lr-crossing,bench_samples_per_cycle,16
+bagan_jc_lr-crossing,cell_area_um2,7511.27
+bagan_jc_lr-crossing,core_area_um2,15419
+bagan_jc_lr-crossing,die_area_um2,16574.7
+bagan_jc_lr-crossing,excepted_endpoints,298
+bagan_jc_lr-crossing,exceptions,11
+bagan_jc_lr-crossing,hold_slack_ns,0.011855
+bagan_jc_lr-crossing,max_delays_ns,0.5
+bagan_jc_lr-crossing,period_ns,0.83333
+bagan_jc_lr-crossing,power_mw,72.2748
+bagan_jc_lr-crossing,setup_slack_ns,0.01321
+bagan_jc_lr-crossing,synth_cells,42185
+bagan_jc_lr-crossing,timed_endpoints,40111
+bagan_jc_lr-crossing,wire_length_um,231077
