@@ -195,8 +195,8 @@ Pictures
 --------
 
 ``make layout-picture`` draws two pictures from the final DEF
-(``build/final/bagan_jc.def``): the floorplan at the top of the README
-(``doc/layout.png``) and the clock trees below (``doc/clock_trees.png``).
+(``build/final/bagan_jc.def``): the floorplan of release 1.0
+(``doc/layout.png``, in the release history) and the clock trees below (``doc/clock_trees.png``).
 Both show the layout of commit 1fa9d2c, the first with the frozen outline.
 The target depends on the final DEF, so it first brings the layout stages up
 to date. To draw the DEF as it stands, run

@@ -359,11 +359,89 @@ trees:
 .. image:: clock_trees_long_reach.png
    :width: 100%
 
+Release 1.6 and bagan_jc_lr 1.1
+-------------------------------
+
+Release 1.6 of ``bagan_jc`` and release 1.1 of ``bagan_jc_lr`` copy every
+setting and command into a ``clk_core`` register before core logic reads
+it, and read core-domain registers back through a core read register, so
+that ``clk_cfg`` may arrive up to 40 ps either side of ``clk_core`` at the
+pins (specification, Configuration crossing). Release 1.6 is laid out anew
+on release 1.4's outline and pins with its 32 spare groups, and
+``bagan_jc_lr`` 1.1 on the outline and pins of its release 1.0, without
+that release's clock ECO. Both are signed off (r31, r32) and pass
+``--release`` on the working build, and the README carries their figures.
+They have had no release run from a clean checkout yet. ``make
+crossing-layout-picture`` and ``make lr-crossing-layout-picture`` draw
+their pictures:
+
+.. image:: layout_crossing.png
+   :width: 560
+
+.. image:: layout_long_reach_crossing.png
+   :width: 560
+
+.. image:: clock_trees_crossing.png
+   :width: 560
+
+.. image:: clock_trees_long_reach_crossing.png
+   :width: 560
+
 Open items of earlier releases
 ------------------------------
 
-These items concern releases 1.0 to 1.4 only. The README lists the items
-that still touch the current releases.
+These items concern releases 1.0 to 1.5 and ``bagan_jc_lr`` 1.0 only. The
+README lists the items that still touch the current releases.
+
+* Releases 1.4 and 1.5 keep 9.9 ps from ``tone_inc_q`` into the unwrap and
+  4.6 ps of room for a late ``clk_cfg`` in the router's timing, and release
+  1.5's paths from ``control_q`` into its spares cut the room for an early
+  ``clk_cfg`` at FF from 25.2 ps to 13.7 ps (integration notes, Release 1.4
+  and Release 1.5; r22, r25). Sign-off's timing with ``clk_cfg`` 40 ps late
+  fails release 1.5 by 30.1 ps, and 40 ps early by 27.0 ps at FF (r31).
+* ``bagan_jc_lr`` 1.0 closes the same paths only with a clock ECO
+  (``tone_inc_q`` two levels up the configuration tree, the unwrap's ``m``
+  through one more buffer), leaving a late ``clk_cfg`` 0.4 ps at SS in the
+  router's timing (integration notes, Derivative bagan_jc_lr; r29). At
+  +40 ps and -40 ps it fails setup by 33.0 ps and 5.5 ps (r31).
+* A metal-only change on release 1.4 or 1.5 can use only the groups'
+  cells. A field's read-back joins a read multiplexer with 50.9 ps of
+  slack, and a quarter of the core's endpoints at 833.33 ps keep less than
+  the 100 ps that a spare at 25 um costs (specification, Spare cells).
+  Release 1.5's one change keeps 163.6 ps of setup and 13.0 ps of hold.
+* The placer keeps the Farrow registers of ``xi`` north-west (floorplan).
+  Farrow regions between each delay buffer and its pins shorten the output
+  buses two to three times, lengthen the delayed-data buses four to eight
+  times and cost 0.7 ps at the clock tree on the worst path, so they are
+  off (r21).
+* Release 1.5's routed netlist is proved equal to its patched RTL only in
+  three steps through a fresh synthesis and the sign-off netlist, with
+  registers paired by name after the three used spares are renamed in
+  copies. The direct proof gave no verdict in 37 minutes, and the bad input
+  in free pairing none at all (r25).
+* Release 1.5's three flip-flops lie outside the scan chains, so a
+  single-capture test loses 12 stuck-at faults on their data and output
+  nets, which two capture cycles reach. No test patterns were generated
+  (specification, One CONTROL write, one core cycle). In release 1.6 they
+  are ordinary scan flip-flops.
+* The ``control_align`` test of release 1.5 uses one error value and sweeps
+  of -4 to 6 cycles, and checks ``BYPASS`` at the outputs for one set and
+  clear only. ``make lr-align-random-1.5`` adds four fixed random cases of
+  error values and write cycles on release 1.5 and ``bagan_jc_lr`` 1.0.
+* The spare check compares only used spares with release 1.4's DEF, taken
+  from the build, and sees that their inputs are driven and outputs loaded
+  but not by what. The floorplan and scan check names plain flip-flops of
+  the DFFHQN kind only.
+* DRC windows of release 1.5: 40 seeds and sign-off's draw checked 150 of
+  162 windows, all clean, among them the four that the change crosses (9
+  to 22 runs each). Window 17,8 (2,015 cells, north-east corner) and 11
+  windows of register files and channels were not drawn (r25). On
+  ``bagan_jc_lr`` 1.0, 40 seeds and sign-off's draw checked 161 of 180
+  windows, all clean; the 19 others lie over the register files and the
+  row-less channels beside them and hold no row cell (r30).
+* ``bagan_jc_lr`` 1.0's sign-off bench runs 12 of its 19 runs, with 99.1 %
+  and 98.7 % line and branch coverage, and its ``fill_q`` reset-constant
+  mutant survives (r29).
 
 * Release 1.2 fails the own SDC read-back on 1 of 72 figures, by 3.4 ps
   (``clk_adc_y``, a path with 148 ps of slack). The arc in question lies
