@@ -295,6 +295,19 @@ Checks of the ECO and the release
      - ``lr-crossing-pin-order-bad``: ``clk_adc_x`` and ``clk_adc_y``
        swapped (``tests/cases/pin_order_bad.sed``), reported as a west edge
        out of order
+   * - ``released-defs`` (in ``make signoff``)
+     - the DEFs of releases 1.0 to 1.5 and bagan_jc_lr 1.0 in the build
+       against their released sha256 (``runs/released_defs.sha256``)
+     - ``released-defs-bad``: a copy of release 1.0's DEF with one changed
+       byte, reported as FAILED
+   * - ``clock-pair`` (in ``make signoff``)
+     - sign-off's slack on releases 1.6 and bagan_jc_lr 1.1 with ``clk_cfg``'s
+       source latency at +40 ps and -40 ps (``constraints/clk_cfg_late.sdc``,
+       ``clk_cfg_early.sdc``), read by ``scripts/clock_pair.py``: setup at SS
+       and hold at SS and FF in ``func`` must pass, and a missing report or
+       item counts as a failure
+     - ``clock-pair-bad``: releases 1.5 and bagan_jc_lr 1.0 must miss at one
+       edge at least, each run judged (both miss at both edges, run r31)
 
 Scan shift
 ----------
