@@ -181,6 +181,13 @@ west delay buffers (``u_delay_xi`` and ``u_delay_yi``), and their groups
 sit about 15 um west of them, beside the macros' halos. The groups are the black outlines of
 ``doc/layout_spare.png``.
 
+Release 1.6 is laid out anew on release 1.4's floorplan, with the same
+outline, pins, macro places and spare grid; its 216 new registers start it
+at 53.6 % of the core against release 1.4's 52.6 %. ``bagan_jc_lr`` 1.1
+keeps ``bagan_jc_lr`` 1.0's die, core and pins, frozen from its routed DEF
+into ``flow/long_reach_crossing/pins.tcl``, and starts at 53.7 % (run
+r31).
+
 Scan
 ----
 
