@@ -351,3 +351,15 @@ short record beside this table.
      - 0
      - 48,652 and 50,934
      - 7,129 and 7,511
+   * - :doc:`r32_crossing_signoff`
+     - 7bdf763
+     - bench of the crossing releases, whole sign-offs with ``--record``
+       (SIGNOFF PASS both), ``--release`` PASS on the working build, DRC
+       seeds 1 to 40 on both layouts, landing checks
+     - +13.4 and +13.2 (sign-off, 833.33 ps)
+     - 0
+     - +7.8 and +11.9 FF (sign-off)
+     - 0
+     - 0
+     - 48,652 and 50,934
+     - 7,129 and 7,511
