@@ -5,8 +5,10 @@ Release 1.0 of ``bagan_jc`` is the block at 1.125 GHz (18 GS/s, 4.5 GS/s a
 lane) as signed off in run r09. Every later release is built from it:
 release 1.1 by a functional ECO on its routed database, releases 1.2 and 1.3
 by new layouts of that function, release 1.4 by a layout with spare cells,
-and release 1.5 by a metal-only change on release 1.4. ``bagan_jc_lr`` 1.0
-is a derivative block with release 1.5's function and longer delay buffers.
+release 1.5 by a metal-only change on release 1.4, and release 1.6 by a
+change of the RTL, laid out anew. ``bagan_jc_lr`` 1.0 is a derivative block
+with release 1.5's function and longer delay buffers, and ``bagan_jc_lr``
+1.1 takes release 1.6's change.
 The `README <../README.rst>`__ gives the figures of the current releases, and
 this document keeps those of every release with their pictures. Runs (r09 and
 so on) are the records of the `run table <../runs/README.rst>`__.
@@ -30,15 +32,24 @@ release commit         runs     contents
 lr 1.0  745ac8f        r27-r30  ``bagan_jc_lr``: release 1.5's function with 128-entry delay
                                 buffers, on its own outline (layout of 98d1242, signed off in
                                 r29)
+1.6     f8883cc        r31-r33  release 1.5's function with every setting and command copied
+                                into ``clk_core`` and a core read register, laid out anew on
+                                release 1.4's outline, pins and spare groups
+lr 1.1  f8883cc        r31-r33  ``bagan_jc_lr`` 1.0 with the same change, laid out anew on its
+                                outline and pins without its clock ECO
 ======= ============== ======== ============================================================
 
-Runs r10, r12, r18, r20, r23, r26 and r30 record the releases from a clean
-checkout. In each, ``make signoff`` rebuilt every layout of the commit byte
-for byte (DEF sha256 abddc324... for 1.0, 853d44eb... for 1.1, 068b9fb9...
-for 1.2, 377913381134... for 1.3, e262e60d... for 1.4, c65fc88f... for
-1.5, bdafdb734301c7a7... for ``bagan_jc_lr`` 1.0), ran the own checks and
-gave SIGNOFF PASS in each whole sign-off, and ``signoff run --release``
-passed for every configuration on that build (seven in run r30). Release
+Runs r10, r12, r18, r20, r23, r26, r30 and r33 record the releases from a
+clean checkout. In each, ``make signoff`` rebuilt every layout of the
+commit byte for byte (DEF sha256 abddc324... for 1.0, 853d44eb... for 1.1,
+068b9fb9... for 1.2, 377913381134... for 1.3, e262e60d... for 1.4,
+c65fc88f... for 1.5, bdafdb734301c7a7... for ``bagan_jc_lr`` 1.0,
+a372a9e08adff2d7... for 1.6 and 7cb7f9eb0ec73b93... for ``bagan_jc_lr``
+1.1), ran the own checks and gave SIGNOFF PASS in each whole sign-off, and
+``signoff run --release`` passed on that build for every configuration
+(seven in run r30, nine in run r33). From release 1.6 on, ``make
+signoff`` rebuilds the earlier layouts and compares their DEFs with the
+released hashes, and signs off the current releases alone in whole runs. Release
 1.2's layouts are those of 6706d1a, where run r16 signed them off, and r18
 is its release run.
 
@@ -55,6 +66,13 @@ On the derivative's release commit, ``make signoff`` over seven layouts took
 157 minutes (28.7 GiB of summed memory at its peak), ``--release`` of
 ``bagan_jc_lr`` 16 minutes and of the six ``bagan_jc`` configurations 94,
 and the landing checks (27 steps) passed in 17.7 minutes.
+
+On release 1.6's commit, ``make signoff`` over nine layouts and two whole
+sign-offs took 91 minutes (20.8 GiB of summed memory at its peak),
+``--release`` of the two new configurations 15 and 14 minutes and of the
+seven earlier ones 90 minutes (29.2 GiB at the peak), and the landing
+checks (35 steps) passed in 17.0 minutes on a clone of 7b2a577, which
+changes documents only.
 
 Every target of the tables below is met, in both modes (``func`` and
 ``shift``) at the slow, typical and fast corners, for releases 1.0 to 1.5.
@@ -369,9 +387,9 @@ that ``clk_cfg`` may arrive up to 40 ps either side of ``clk_core`` at the
 pins (specification, Configuration crossing). Release 1.6 is laid out anew
 on release 1.4's outline and pins with its 32 spare groups, and
 ``bagan_jc_lr`` 1.1 on the outline and pins of its release 1.0, without
-that release's clock ECO. Both are signed off (r31, r32) and pass
-``--release`` on the working build, and the README carries their figures.
-They have had no release run from a clean checkout yet. ``make
+that release's clock ECO. Both are signed off (r31, r32) and released at
+commit f8883cc (release run r33), and the README carries their figures.
+``make
 crossing-layout-picture`` and ``make lr-crossing-layout-picture`` draw
 their pictures:
 

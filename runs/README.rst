@@ -363,3 +363,15 @@ short record beside this table.
      - 0
      - 48,652 and 50,934
      - 7,129 and 7,511
+   * - :doc:`r33_crossing_release`
+     - f8883cc
+     - release run of 1.6 and ``bagan_jc_lr`` 1.1: ``make signoff`` over
+       nine layouts from a clean checkout, the earlier DEFs equal to their
+       released hashes, ``--release`` of all nine configurations
+     - +13.4 and +13.2 (sign-off, 833.33 ps)
+     - 0
+     - +7.8 and +11.9 FF (sign-off)
+     - 0
+     - 0
+     - 48,652 and 50,934
+     - 7,129 and 7,511
