@@ -184,7 +184,8 @@ both layouts the worst setup and hold paths do not run between
 The landing checks (``.ci/run`` with an empty ``HOME``, 35 steps) passed
 in 1,022 s on a clone of 7b2a577 (this commit's integration tables, a
 document change), beside the layout steps of ``make signoff`` and before
-its first whole sign-off.
+its first whole sign-off, and again in 917 s on a clone of 82f8a99, the
+commit of this record, with nothing else on the machine.
 
 The GDS files are not byte-equal to the working build's: compared record
 by record, they differ in 266 and 262 records, each the date of the
