@@ -395,6 +395,8 @@ include flow/align.mk
 include flow/long_reach.mk
 include flow/crossing.mk
 include flow/long_reach_crossing.mk
+include flow/reset_hold.mk
+include flow/long_reach_reset_hold.mk
 include scripts/ir_trial.mk
 include eco/align_bench.mk
 include scripts/clock_pair.mk
