@@ -121,6 +121,10 @@ Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
 Registers
 ---------
 
+Bits outside a register's fields are ignored on write, take no part in a
+range check, and read 0. The only exception is ``TAP``, which reads back
+sign-extended.
+
 Configuration domain (always accessible, reset by ``rst_cfg_n``):
 
 .. list-table::
@@ -182,7 +186,8 @@ Configuration domain (always accessible, reset by ``rst_cfg_n``):
    * - 0x01C
      - ``SCALE``
      - RW
-     - ``[7:0]`` estimate scale, 64 for a tone at 1.125 GHz
+     - ``[7:0]`` estimate scale, 64 for a tone at the core clock frequency
+       (a quarter of the sample rate)
      - 64
    * - 0x020
      - ``TONE_THR``
@@ -229,7 +234,8 @@ Core domain (SLVERR while the core is in reset, reset by ``rst_core_n``):
      - ``STATE``
      - RO
      - live: ``[4:0]`` ALIGNED per lane, ``[5]`` TONE_PRESENT, ``[6]``
-       SETTLING
+       SETTLING, both for the sample whose ``e`` is registered (the ``e`` of
+       ``ESTIMATE``)
      - 0
    * - 0x10C
      - ``FILL``
@@ -355,8 +361,9 @@ Where requests meet
    * - AXI access while ``rst_cfg_n`` is low
      - no handshake: ready and valid outputs are low
    * - converter reset during traffic
-     - that converter's lanes go UNALIGNED at once, ``ADC_RESET`` is set,
-       the other lanes are not touched
+     - that converter's lanes go UNALIGNED (the last valid word in L0 is
+       given under Align in :doc:`plan`), ``ADC_RESET`` is set, the other
+       lanes are not touched
    * - parity injection and an actual parity error on the same word
      - the parity bits are inverted; the error is reported either way if
        the result is wrong

@@ -286,6 +286,14 @@ are ignored; this lets any overflow that the hold itself raised on the write
 side drain through the stretcher and the synchronizer. The first word in
 SETTLE loads the expected sequence number.
 
+Let ``a`` be the core cycle in which the align acts on the reader (its state
+is HOLD from the next cycle) and ``h`` the hold. The lane is then in HOLD for
+``h + 1`` cycles and in SETTLE for 16, and the macro read and the capture add
+two, so L0 holds its first valid word in cycle ``a + h + 19``. At a realign
+L0 holds its last valid word in cycle ``a + 1``. After a converter reset
+port falls, L0 holds its last valid word in the core cycle that starts two
+core edges after the first core edge that follows the fall.
+
 The captured pointers are readable (``CAPTURE``), so software can see the
 one-cycle uncertainty between the ``ck`` lane and the data lanes that the
 synchronizers leave at an align command.
@@ -316,14 +324,18 @@ were never written.
 Fill window and offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An offset sets the reader's judged fill just after align. The synchronizers
-make ``fill_r`` read about three less and ``fill_w`` about three more than the
-true fill, so just after align the true fill is about ``offset + 3`` and the
-writer reads about ``offset + 6``. Offsets from 4 to 20 are accepted, which
-leaves at least three cycles to the underflow limit (1) and four to the
-overflow limit (30) for the converter clocks' wander. The time a word spends
-in the buffer is ``offset`` core cycles plus the synchronizer lag of the
-alignment pointer, and it does not change while the lane stays aligned.
+An offset sets the reader's judged fill just after align. A word then
+spends ``offset`` plus 2 to 3 core cycles in the buffer, from the converter
+edge that writes it to the core edge at which the macro reads it. The
+fraction is fixed at align by the converter clock's phase against the core,
+and the time does not change while the lane stays aligned. At one word a
+cycle the true fill equals that time, ``offset + 2`` to ``offset + 3``. The
+synchronizers make ``fill_r`` read 2 to 3 less and ``fill_w`` 2 to 3 more
+than the true fill, so just after align the writer reads ``offset + 5``
+(``offset + 6`` where the converter and core edges nearly coincide). Offsets
+from 4 to 20 are accepted, which leaves at least three cycles to the
+underflow limit (1) and four to the overflow limit (30) for the converter
+clocks' wander.
 
 
 Clock-lane path (``jc_phase``)
@@ -344,7 +356,8 @@ of ``c_n``::
 
 This is the maximally flat antisymmetric filter at a quarter of the sample
 rate, where its gain is exactly 20, so ``I`` and ``Q`` are balanced for a
-tone at 1.125 GHz. The pair is valid when both words were valid.
+tone at the core clock frequency. The pair is valid when both words were
+valid.
 
 CORDIC, cycles t+3 to t+9
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +408,8 @@ shift would then never dither, and ``m`` would stop up to 2\ :sup:`KF` LSB
 short of the mean step, which leaves about 2.5 LSB of standing ``e`` for a
 tone 100 ppm off. For a tone at a quarter of the sample rate one sample
 period is a quarter turn, and ``SCALE = 64`` gives ``e`` in its stated unit.
-For a tone at ``f``, ``SCALE = 64 * 1.125 GHz / f``.
+For a tone at ``f``, ``SCALE = 64 * f_core / f``, with ``f_core`` the core
+clock.
 
 Tone presence
 ~~~~~~~~~~~~~
@@ -413,9 +427,9 @@ half a tone, and its phase is off by up to 0.05 turn.
 In LOST nothing above updates and ``e`` holds. The sample that moves the
 tracker to LOST does not update, and it also takes back the update of the
 sample before it: ``m``, ``q`` and ``e`` return to their values from before
-the last PRESENT sample. That sample usually straddles the dropout and reads
-a phase up to a quarter turn off, which ``m`` would otherwise carry past the
-restart.
+the last PRESENT sample (if that sample was the restart, ``e`` returns to 0).
+That sample usually straddles the dropout and reads a phase up to a quarter
+turn off, which ``m`` would otherwise carry past the restart.
 
 The sample that moves the tracker to PRESENT restarts it: ``phi_prev = phi``,
 ``theta = 0``, ``lp = 0``, ``e = 0``; ``m`` and ``q`` are kept. That sample
@@ -427,13 +441,18 @@ is not zero, so ``EOK`` is low for exactly ``SETTLE`` samples after a restart.
 After reset the tracker is LOST with all state zero, and the sample before
 the first is taken as not strong. Entering LOST sets ``STATUS.TONE_LOSS``.
 
-Settings are read where they are used: the tracker's settings at t+10, the
-LMS settings in cycle ``c``, ``BYPASS`` with ``X(c)`` at the Farrow input,
-and ``DELAY`` at once.
+Settings are read where they are used. Each tracker setting is read by the
+stage that uses it: ``TONE_INC``, ``KF``, ``TONE_THR`` and ``SETTLE`` by the
+unwrap and detector, ``KH`` by the high-pass one cycle later and ``SCALE`` by
+the scale two cycles later, so a write first reaches ``KH`` one sample, and
+``SCALE`` two samples, before the others. The LMS settings are read in cycle
+``c``, ``BYPASS`` with ``X(c)`` at the Farrow input, and ``DELAY`` at once.
 
 ``e`` for sample ``c_n`` is registered at t+12 and carried one more cycle to
 the filters: ``E(t+13)``. The tracker state of the same sample travels with
-it as ``EOK`` (PRESENT and not SETTLING). In reset ``E`` and ``EOK`` are 0.
+it as ``EOK`` (PRESENT and not SETTLING). ``STATE.TONE_PRESENT``,
+``STATE.SETTLING`` and the ``TONE_LOSS`` event are the state of the sample
+whose ``e`` is registered, at t+12. In reset ``E`` and ``EOK`` are 0.
 
 Estimate path timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -608,12 +627,14 @@ register holding the samples corrected by its estimate:
    * - total
      - 25 (limit 30)
 
-The latency from a lane's input to its corrected output is the converter-side
-input and write registers (2 converter cycles), the time in the buffer
-(``offset`` plus the synchronizer lag at align), the read and capture (2),
-``D``, and the Farrow stage (5). It is set by the offset and
-``D`` registers and does not change with buffer fill once the lanes are
-aligned.
+The latency from a lane's input to its corrected output, counted from the
+converter edge that registers the word, is one converter cycle to the write,
+the time in the buffer (``offset`` plus 2 to 3 core cycles, to the macro's
+read), one cycle to L0, ``D``, and six cycles to the output register (the
+Farrow stage corrects a word when the next one arrives). That makes
+``offset + D + 10`` to ``offset + D + 11`` core cycles. It is set by the
+offset and ``D`` registers and does not change with buffer fill once the
+lanes are aligned.
 
 Skew assumption
 ~~~~~~~~~~~~~~~
@@ -1072,9 +1093,9 @@ left for the lag at any period:
      - 10.0 ns
 
 **Elastic buffers.** Every limit of the fill window is counted in cycles
-(32 words, limits at 1 and 30, offsets 4 to 20, a synchronizer bias of
-about three cycles), and the converter clocks keep the core's mean
-frequency, so the accepted offsets still hold. Each count stands for 6.25 %
+(32 words, limits at 1 and 30, offsets 4 to 20, a synchronizer bias of 2
+to 3 cycles), and the converter clocks keep the core's mean frequency, so
+the accepted offsets still hold. Each count stands for 6.25 %
 less time: the room for a converter clock's wander before a window fault
 goes from 2.7 to 2.5 ns, and the span of the offsets that covers a leading
 clock from 14.2 to 13.3 ns. The 500 ps bound from a Gray launch register to
