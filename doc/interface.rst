@@ -93,10 +93,11 @@ AXI4-Lite behaviour
 
 * A write is taken in the cycle after ``AWVALID`` and ``WVALID`` are first
   seen high together with no write response waiting; ``AWREADY`` and
-  ``WREADY`` are high together in that one cycle. The ready outputs come
-  from registers, because the input and output budgets (890 ps each) leave
-  no time for a path from valid to ready within one configuration cycle. A
-  write address without its data, or data without its address, waits.
+  ``WREADY`` are high together in that one cycle. The ready outputs come from
+  registers (gated only by the configuration reset), because the input and
+  output budgets (890 ps each) leave no time for a path from valid to ready
+  within one configuration cycle. A write address without its data, or data
+  without its address, waits.
 * The write response follows one cycle after the write is taken for an
   address below ``0x100``, and two cycles after it for every address from
   ``0x100`` up (refused and unmapped ones too). A command has acted in the
@@ -275,7 +276,7 @@ cycle that is fixed by the ``clk_cfg`` edge at which the master first sees
 ``BVALID`` of the ``CONTROL`` write. In releases 1.1 to 1.5 and
 ``bagan_jc_lr`` 1.0 it is the core cycle that ends with that edge, so the
 first update with the new sign is 0 core cycles after the write's response
-(2 core cycles after the write is taken). In release 1.6 and
+(2 core cycles after the write is taken). From release 1.6 and
 ``bagan_jc_lr`` 1.1 every setting reaches the core through a core register
 of its own, and it is the core cycle that begins with that edge, 1 core
 cycle after the write's response (3 after the write is taken). From
@@ -283,7 +284,7 @@ release 1.5, and in every ``bagan_jc_lr`` release, ``LMS_EN``,
 ``LMS_FREEZE`` and ``BYPASS`` of the same write act on the LMS in the same
 cycle as ``TERR_INVERT``, so the four fields of one write take effect
 together and writes need no order. ``BYPASS`` keeps its own timing at the
-Farrow outputs. In release 1.6 and ``bagan_jc_lr`` 1.1 every other field
+Farrow outputs. From release 1.6 and ``bagan_jc_lr`` 1.1 every other field
 and every command also acts exactly one core cycle later than in release
 1.5.
 
@@ -295,8 +296,8 @@ LMS, or with ``LMS_FREEZE`` set. A zero error gives no update whatever the
 bit.
 
 A read of a core-domain register returns the core's state in one core
-cycle of the ``clk_cfg`` cycle in which ``ARREADY`` is high. In release 1.6
-and ``bagan_jc_lr`` 1.1 it is the first of those two core cycles, taken
+cycle of the ``clk_cfg`` cycle in which ``ARREADY`` is high. From release
+1.6 and ``bagan_jc_lr`` 1.1 it is the first of those two core cycles, taken
 through a core read register, and in earlier releases it is the second, so
 the snapshot is one core cycle earlier. The read latency in ``clk_cfg``
 cycles is the same in every release, and configuration-domain registers are
@@ -316,15 +317,15 @@ Where requests meet
    * - AXI read and write taken in the same cycle, different registers
      - both complete; order free
    * - tap write in the same core cycle as an LMS update of that tap
-     - the write wins and that update is lost. In release 1.6 and
+     - the write wins and that update is lost. From release 1.6 and
        ``bagan_jc_lr`` 1.1 the write reaches the tap one core cycle later
        than before, so it meets the update of that later cycle
    * - tap read while the LMS runs
      - returns the tap as it was in one core cycle of the read's
-       configuration cycle (the first in release 1.6 and ``bagan_jc_lr``
+       configuration cycle (the first from release 1.6 and ``bagan_jc_lr``
        1.1, the second before)
    * - ``STATUS`` clear in the same core cycle as an event of that bit
-     - the event wins and the bit stays set. In release 1.6 and
+     - the event wins and the bit stays set. From release 1.6 and
        ``bagan_jc_lr`` 1.1 the clear acts one core cycle later than before
    * - ``STATUS`` clear of a bit with no event in that cycle
      - cleared; the clear lasts exactly one core cycle
@@ -332,11 +333,11 @@ Where requests meet
        with ``ARVALID`` raised as early as the cycle in which ``BVALID``
        rises
      - sees the command's effect (a cleared bit, the written tap, the
-       align's ``CAPTURE`` and state). Release 1.6 and ``bagan_jc_lr`` 1.1
-       have one core cycle to spare, earlier releases three
+       align's ``CAPTURE`` and state), with one core cycle to spare from
+       release 1.6 and ``bagan_jc_lr`` 1.1 and three in earlier releases
    * - back-to-back writes, each presented in the cycle after the previous
        response
-     - each acts in the order of the writes. In release 1.6 and
+     - each acts in the order of the writes. From release 1.6 and
        ``bagan_jc_lr`` 1.1 each acts exactly one core cycle later than in
        release 1.5
    * - setting written before a command that uses it (``OFFSET`` before
@@ -356,10 +357,16 @@ Where requests meet
        reset
      - accepted with OKAY, and read back as written during the reset and
        in the first ``clk_cfg`` cycle after it. The core uses the value
-       when it leaves reset (in release 1.6 and ``bagan_jc_lr`` 1.1 through
+       when it leaves reset (from release 1.6 and ``bagan_jc_lr`` 1.1 through
        its copy, which loads in every core cycle)
    * - AXI access while ``rst_cfg_n`` is low
-     - no handshake: ready and valid outputs are low
+     - no handshake. From the fall of the port every ready and valid output
+       is low and no request is taken. The domain reset clears the channel
+       state at the third ``clk_cfg`` edge after the fall, so a response
+       that the master has not accepted by the fall is lost. The domain
+       reset releases at the fourth ``clk_cfg`` edge after the port rises,
+       so a request still held then sees its ready high from the fifth edge
+       and is taken at the sixth, with the usual response
    * - converter reset during traffic
      - that converter's lanes go UNALIGNED (the last valid word in L0 is
        given under Align in :doc:`plan`), ``ADC_RESET`` is set, the other
@@ -368,11 +375,11 @@ Where requests meet
      - the parity bits are inverted; the error is reported either way if
        the result is wrong
    * - ``DELAY`` write while data flows
-     - on each lane whose delay changed, a decrease by ``k`` skips ``k``
-       cycles of samples with every output valid, and an increase by ``k``
-       repeats ``k`` cycles with their original valid bits, invalid only
-       where the data predates a reset (both ``bagan_jc`` and
-       ``bagan_jc_lr``); in ``bagan_jc`` an odd step also gives one wrong
-       word, shown valid, at the change
+     - on each lane whose delay changed, the output gives the words at the
+       old delay and then those at the new one, each with its own valid
+       bit. A decrease by ``k`` skips ``k`` cycles of samples, and an
+       increase by ``k`` repeats ``k`` cycles with their original valid
+       bits, invalid only where the data predates a reset (both
+       ``bagan_jc`` and ``bagan_jc_lr``)
    * - ``OFFSET`` write while aligned
      - no effect until the next align of that lane

@@ -70,11 +70,14 @@ Each clock has its own active-low reset port. Every reset goes through the
 same chain in its own domain (``jc_reset_sync``): two flip-flops with
 asynchronous clear and synchronous release, then two plain flip-flops. The
 output of the last plain flip-flop is the synchronous reset of the whole
-domain, and the only reset signal that leaves the chain. Assertion therefore
-reaches ordinary logic on a clock edge, never in the middle of a cycle, so a
-reset of one domain cannot catch a register of another domain in its setup
-window. ``test_mode`` high bypasses the chain: the port drives the domain's
-reset directly so that scan controls it.
+domain. Assertion therefore reaches ordinary logic on a clock edge, never in
+the middle of a cycle, so a reset of one domain cannot catch a register of
+another domain in its setup window. The chain has a second output,
+``early_rst_n``, taken from the second asynchronous flip-flop: it falls with
+the port and is released two clock edges before the domain reset. Only the
+configuration domain uses it, to stop the AXI handshake at once
+(`Configuration (jc_regs)`_). ``test_mode`` high bypasses the chain: the port
+drives both outputs directly so that scan controls them.
 
 Only the first two flip-flops of each reset chain, and the first two of each
 converter-reset flag described below, use asynchronous clear or set. ASAP7's scan flip-flops have none,
@@ -548,19 +551,19 @@ pair is complete and can be read no earlier than two cycles after that, so
 the built minimum of ``D`` is 4. ``DELAY`` accepts 4 to 127, and a write with
 any field below 4 is refused with SLVERR.
 
-A change of ``DELAY`` while data flows moves the read point, and its effect
-depends on the direction. A decrease by ``k`` skips ``k`` cycles of samples,
-and every output stays valid. An increase by ``k`` repeats ``k`` cycles of
-samples with their original valid bits, so they show as invalid only where
-the data predates a reset. A step from 101 to 100 therefore skips one cycle,
-and a step from 100 to 101 repeats one. The same holds for ``bagan_jc_lr``.
-
-In releases 1.0 to 1.5 the half select of the packed word and the valid
-tap take the new ``DELAY`` one cycle after the read address does, so an odd
-step also gives one wrong word, shown valid, in the cycle of the change on
-each lane that changed. An even step is exact. Software that changes
-``DELAY`` in traffic on ``bagan_jc`` should treat the first word after the
-change as lost.
+A change of ``DELAY`` while data flows moves the read point. The read
+address takes the new ``D`` first, and its word leaves the macro a cycle
+later. ``DELAY`` and the half select of the packed word are each registered
+once more (eight flip-flops a lane, nine in ``bagan_jc_lr``), so the half
+select and the valid tap take the new ``D`` together with the word read at
+the new address. The output therefore gives the words at the old delay and
+then those at the new one, each with its own valid bit. A decrease by ``k``
+skips ``k`` cycles of samples, and an increase by ``k`` repeats ``k`` cycles
+of samples with their original valid bits, so they show as invalid only
+where the data predates a reset. A step from 101 to 100 therefore skips one
+cycle, and a step from 100 to 101 repeats one, in both blocks. The first
+word at the new delay is at the Farrow input in the core cycle that starts
+at ``W+3c`` (`Write to effect`_).
 
 
 Farrow stage (``jc_farrow``)
@@ -674,6 +677,17 @@ write.
 The core-in-reset flag is the core domain's reset after its reset chain,
 sampled by the configuration side. While it is set, core-domain addresses
 answer SLVERR and have no effect.
+
+A configuration reset stops the AXI handshake as soon as ``rst_cfg_n``
+falls. While ``early_rst_n`` is low, ``jc_regs`` holds ``AWREADY``,
+``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` low and takes no write or
+read. This covers the two ``clk_cfg`` edges in which the domain reset is
+still passing the plain flip-flops. At the third edge the domain reset
+clears the channel state, so a response that the master has not accepted by
+the fall is lost. ``early_rst_n`` is released while the channel registers
+are still held clear, so a request still held at the release is taken with
+the normal handshake once the domain reset has released. The cycles at the
+ports are given in :doc:`interface`.
 
 Sticky status bits are set in the core, where each event is seen in the
 cycle it happens. A write of 1 to a bit of ``STATUS`` clears it in one core
@@ -1499,14 +1513,11 @@ The valid line grows by 128 stages a lane, 512 flip-flops in all. The next
 255 outputs of a lane depend on the last 255 input valid bits, so no
 smaller form can hold them, and only the select could be made smaller.
 
-In ``bagan_jc`` the half select of the packed word and the valid tap take
-``DELAY`` one cycle later than the read address does. An odd step of
-``DELAY`` in traffic therefore gives one wrong word, shown valid, on each
-lane whose delay changed. ``bagan_jc_lr`` registers ``DELAY`` once more for
-the half select and the valid tap (nine flip-flops a lane), so both follow
-the word that the address read, and a change skips or repeats exactly as
-`Delay buffer (jc_delay_buf)`_ states. ``bagan_jc`` keeps its behaviour,
-which that section gives as a limitation of releases 1.0 to 1.5.
+``bagan_jc_lr`` registers ``DELAY`` once more for the half select and the
+valid tap (nine flip-flops a lane), so both follow the word that the address
+read, and a change skips or repeats exactly as `Delay buffer
+(jc_delay_buf)`_ states. ``bagan_jc`` does the same from release 1.7, with
+eight flip-flops a lane.
 
 Lag and lead covers
 ~~~~~~~~~~~~~~~~~~~
@@ -1721,7 +1732,7 @@ scan flip-flops on the core chains.
 
 Release 1.5's three LMS flip-flops (``lms_enable_q``, ``lms_freeze_n_q``
 and ``lms_bypass_n_q`` in the top level) stay, now fed from the copies.
-Release 1.5 built them from spare flip-flops outside the scan chains. In
+Release 1.5 built them from spare flip-flops outside the scan chains. From
 release 1.6 they are ordinary scan flip-flops from synthesis, so scan
 loads and observes them directly, and the 12 stuck-at faults that a
 single-capture test could not reach in release 1.5 are reachable again.
@@ -1759,7 +1770,7 @@ after it. R is the ``clk_cfg`` edge at which the master first sees
 
 A setting's configuration register loads at W. In release 1.5 the core
 registers that use it read it directly and first load with it at ``W+1c``.
-In release 1.6 the copy loads at ``W+1c`` and the core registers at
+From release 1.6 the copy loads at ``W+1c`` and the core registers at
 ``W+2c``. The table gives that first core use, and for ``CONTROL`` also the
 first LMS update with the new fields, as core edges after W and after R
 (a negative figure is before R):
@@ -1798,7 +1809,10 @@ first LMS update with the new fields, as core edges after W and after R
      - 2
      - 0
    * - ``DELAY``
-     - delay buffers' read address and valid tap
+     - delay buffers' read address and valid tap. From release 1.7, and
+       in every ``bagan_jc_lr`` release, the valid tap and the half select
+       take it one core cycle after the read address, with the word read at
+       the new address
      - 1
      - -1
      - 2
@@ -1892,7 +1906,7 @@ Read snapshot
 ~~~~~~~~~~~~~
 
 A read's address is registered at a ``clk_cfg`` edge A, ``ARREADY`` is high
-in the cycle that follows, and ``rdata_q`` loads at ``A+2c``. In release
+in the cycle that follows, and ``rdata_q`` loads at ``A+2c``. From release
 1.6 the core read register loads at ``A+1c`` with the core state of cycle
 ``[A, A+1c)``, and ``rdata_q`` takes it at ``A+2c``. Release 1.5 sampled
 the state of ``[A+1c, A+2c)`` straight into ``rdata_q`` at ``A+2c``. So a

@@ -1,7 +1,7 @@
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -109,8 +109,11 @@
+@@ -109,14 +109,18 @@
  Settings may be changed between calls. The model reads each one in the
  cycle of the stage that uses it:
  
@@ -15,7 +15,15 @@ diff -ruN a/model/README.rst b/model/README.rst
  * ``LOOP.STEP`` and ``LOOP.L`` in the cycle ``c`` of the LMS equations;
  * ``LMS_EN``, ``LMS_FREEZE``, ``BYPASS`` and ``TERR_INVERT`` one cycle
    earlier, in ``c - 1``, for the LMS;
-@@ -124,6 +127,12 @@
+ * ``BYPASS`` in the Farrow stage with ``X(c)``, so it reaches the output in
+   ``c + 5``;
+-* ``DELAY`` at once, as ``X(c) = L0(c - D)`` with the new ``D``.
++* ``DELAY`` at once, as ``X(c) = L0(c - D)`` with the new ``D``, the word
++  and its valid bit together, so a step skips or repeats whole cycles.
+ 
+ A ``CONTROL`` value set before cycle ``w`` therefore bypasses the outputs
+ from ``w + 5`` on and reaches the LMS update of cycle ``w + 1`` with all
+@@ -124,6 +128,12 @@
  these fields in ``Core.lms_control``. Up to release 1.4 the model read all
  of them in cycle ``c``.
  
@@ -28,7 +36,29 @@ diff -ruN a/model/README.rst b/model/README.rst
  The RTL adds its own synchronous stages between the register bank and the
  core, so after a change of setting the testbench should not compare until
  the pipeline has drained (128 cycles after a ``DELAY`` change). That holds
-@@ -212,8 +221,9 @@
+@@ -132,13 +142,14 @@
+ Configuration crossing (release 1.6)
+ ------------------------------------
+ 
+-In release 1.6 and ``bagan_jc_lr`` 1.1 every field and command that the core
+-uses passes a ``clk_core`` copy register first, so each acts one core cycle
+-later than in release 1.5 and ``bagan_jc_lr`` 1.0. The model with copies is cycle-exact at every setting change,
+-so that a bench can write in traffic at a chosen cycle and compare every
+-output. A setting written before cycle ``w`` (the configuration register
+-holds it from ``w``) is read by the core in cycle ``w + s``, where ``s``
+-counts the copy and the RTL's own stages after it:
++From release 1.6 and ``bagan_jc_lr`` 1.1 every field and command that the
++core uses passes a ``clk_core`` copy register first, so each acts one core
++cycle later than in release 1.5 and ``bagan_jc_lr`` 1.0. The model with
++copies is cycle-exact at every setting change, so that a bench can write in
++traffic at a chosen cycle and compare every output. A setting written
++before cycle ``w`` (the configuration register holds it from ``w``) is read
++by the core in cycle ``w + s``, where ``s`` counts the copy and the RTL's
++own stages after it:
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -212,8 +223,9 @@
    holds half a tone and reads a phase up to 0.05 turn off, which stood in
    ``e`` as a step of up to 0.2 sample.
  * On PRESENT to LOST, ``m``, ``q`` and ``e`` go back to their values from
