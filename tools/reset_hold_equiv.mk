@@ -39,7 +39,7 @@ reset-hold-equiv: $(RH_SRC)/rtl/files.f
 reset-hold-equiv-bad: $(RH_SRC)/rtl/files.f
 	@$(call need_hints,$(RH_SYNTH_DIR)/hints,reset-hold-synth)
 	rm -rf $(RH_EQUIV_DIR)_bad && mkdir -p $(RH_EQUIV_DIR)_bad
-	sed -f tests/cases/rh_equiv_bad.sed $(RH_EQUIV_NETLIST) > $(RH_EQUIV_DIR)_bad/$(TOP).v
+	sed -f tests/cases/crossing_equiv_bad.sed $(RH_EQUIV_NETLIST) > $(RH_EQUIV_DIR)_bad/$(TOP).v
 	test $$(diff $(RH_EQUIV_NETLIST) $(RH_EQUIV_DIR)_bad/$(TOP).v | grep -c '^>') -eq 1
 	$(call expect_failure,$(rh_equiv) EQUIV_NETLIST=$(RH_EQUIV_DIR)_bad/$(TOP).v \
 	  EQUIV_DIR=$(RH_EQUIV_DIR)_bad/run,$(RH_EQUIV_DIR)_bad/report.txt,Verdict: NOT-EQUIVALENT)
@@ -53,7 +53,7 @@ lr-reset-hold-equiv: $(LRH_SRC)/rtl/files.f
 lr-reset-hold-equiv-bad: $(LRH_SRC)/rtl/files.f
 	@$(call need_hints,$(LRH_SYNTH_DIR)/hints,lr-reset-hold-synth)
 	rm -rf $(LRH_EQUIV_DIR)_bad && mkdir -p $(LRH_EQUIV_DIR)_bad
-	sed -f tests/cases/rh_equiv_bad.sed $(LRH_EQUIV_NETLIST) > $(LRH_EQUIV_DIR)_bad/$(LR_TOP).v
+	sed -f tests/cases/crossing_equiv_bad.sed $(LRH_EQUIV_NETLIST) > $(LRH_EQUIV_DIR)_bad/$(LR_TOP).v
 	test $$(diff $(LRH_EQUIV_NETLIST) $(LRH_EQUIV_DIR)_bad/$(LR_TOP).v | grep -c '^>') -eq 1
 	$(call expect_failure,$(lrh_equiv) EQUIV_NETLIST=$(LRH_EQUIV_DIR)_bad/$(LR_TOP).v \
 	  EQUIV_DIR=$(LRH_EQUIV_DIR)_bad/run,$(LRH_EQUIV_DIR)_bad/report.txt,Verdict: NOT-EQUIVALENT)
