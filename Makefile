@@ -230,9 +230,9 @@ signoff-early: $(BUILD)/place/placed.odb $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early_place
 
 
-# Sign-off from the sources. make signoff rebuilds releases 1.0 to 1.5 and
-# bagan_jc_lr 1.0 and compares their DEFs with the released ones, lays out
-# the current releases (1.6 and bagan_jc_lr 1.1), runs their own checks with
+# Sign-off from the sources. make signoff rebuilds releases 1.0 to 1.6 and
+# bagan_jc_lr 1.0 and 1.1 and compares their DEFs with the released ones, lays
+# out the current releases (1.7 and bagan_jc_lr 1.2), runs their own checks with
 # the bad inputs, equivalence, bench runs and hand-off checks, their whole
 # sign-offs and the clock pair. make signoff-all then adds the earlier
 # releases' own checks and equivalence and the whole sign-off of every
@@ -256,23 +256,25 @@ signoff:
 	$(call signoff_step,release-1.4-layout,$(MAKE) --no-print-directory spare-layout)
 	$(call signoff_step,release-1.5-layout,$(MAKE) --no-print-directory align-layout align-synth)
 	$(call signoff_step,lr-1.0-layout,$(MAKE) --no-print-directory lr-layout)
-	$(call signoff_step,released-defs,$(MAKE) --no-print-directory released-defs released-defs-bad)
 	$(call signoff_step,release-1.6-layout,$(MAKE) --no-print-directory crossing-layout)
 	$(call signoff_step,lr-1.1-layout,$(MAKE) --no-print-directory lr-crossing-layout)
-	$(call signoff_step,crossing-checks,$(MAKE) --no-print-directory crossing-checks)
-	$(call signoff_step,crossing-equiv,$(MAKE) --no-print-directory crossing-equiv crossing-equiv-bad)
-	$(call signoff_step,crossing-bench,$(MAKE) --no-print-directory crossing-model crossing-bench crossing-bench-bad)
-	$(call signoff_step,crossing-handoff,$(MAKE) --no-print-directory crossing-handoff-checks)
-	$(call signoff_step,lr-crossing-checks,$(MAKE) --no-print-directory lr-crossing-checks)
-	$(call signoff_step,lr-crossing-equiv,$(MAKE) --no-print-directory lr-crossing-equiv lr-crossing-equiv-bad)
-	$(call signoff_step,lr-crossing-bench,$(MAKE) --no-print-directory lr-crossing-model lr-crossing-bench lr-crossing-bench-bad)
-	$(call signoff_step,lr-crossing-handoff,$(MAKE) --no-print-directory lr-crossing-handoff-checks)
-	$(call signoff_step,signoff-1.6,signoff run signoff/$(DESIGN_NAME)-crossing.toml -j $(SIGNOFF_THREADS) --out $(CROSSING_DIR)/signoff_full)
-	$(call signoff_step,signoff-lr-1.1,signoff run signoff/$(LR_TOP)-crossing.toml -j $(SIGNOFF_THREADS) --out $(LRC_DIR)/signoff_full)
+	$(call signoff_step,released-defs,$(MAKE) --no-print-directory released-defs released-defs-bad)
+	$(call signoff_step,release-1.7-layout,$(MAKE) --no-print-directory reset-hold-layout)
+	$(call signoff_step,lr-1.2-layout,$(MAKE) --no-print-directory lr-reset-hold-layout)
+	$(call signoff_step,reset-hold-checks,$(MAKE) --no-print-directory reset-hold-checks)
+	$(call signoff_step,reset-hold-equiv,$(MAKE) --no-print-directory reset-hold-equiv reset-hold-equiv-bad)
+	$(call signoff_step,reset-hold-bench,$(MAKE) --no-print-directory reset-hold-model reset-hold-bench reset-hold-bench-bad)
+	$(call signoff_step,reset-hold-handoff,$(MAKE) --no-print-directory reset-hold-handoff-checks)
+	$(call signoff_step,lr-reset-hold-checks,$(MAKE) --no-print-directory lr-reset-hold-checks)
+	$(call signoff_step,lr-reset-hold-equiv,$(MAKE) --no-print-directory lr-reset-hold-equiv lr-reset-hold-equiv-bad)
+	$(call signoff_step,lr-reset-hold-bench,$(MAKE) --no-print-directory lr-reset-hold-model lr-reset-hold-bench lr-reset-hold-bench-bad)
+	$(call signoff_step,lr-reset-hold-handoff,$(MAKE) --no-print-directory lr-reset-hold-handoff-checks)
+	$(call signoff_step,signoff-1.7,signoff run signoff/$(DESIGN_NAME)-reset_hold.toml -j $(SIGNOFF_THREADS) --out $(RH_DIR)/signoff_full)
+	$(call signoff_step,signoff-lr-1.2,signoff run signoff/$(LR_TOP)-reset_hold.toml -j $(SIGNOFF_THREADS) --out $(LRH_DIR)/signoff_full)
 	$(call signoff_step,clock-pair,$(MAKE) --no-print-directory clock-pair CLOCK_PAIR_THREADS=$(SIGNOFF_THREADS))
-	$(call signoff_step,crossing-table-range,$(MAKE) --no-print-directory crossing-table-range lr-crossing-table-range)
+	$(call signoff_step,reset-hold-table-range,$(MAKE) --no-print-directory reset-hold-table-range lr-reset-hold-table-range)
 
-# The released DEFs of releases 1.0 to 1.5 and bagan_jc_lr 1.0, and once a
+# The released DEFs of releases 1.0 to 1.6 and bagan_jc_lr 1.0 and 1.1, and once a
 # copy with one changed byte, which must fail
 released_defs = sed 's| build/| $(BUILD)/|' runs/released_defs.sha256
 
@@ -286,7 +288,7 @@ released-defs-bad:
 	$(call expect_failure,sha256sum -c $(BUILD)/released_defs_bad/list.sha256,$(BUILD)/released_defs_bad/report.txt,: FAILED$$)
 
 # every configuration: the earlier releases' own checks and equivalence,
-# the clock pair on the earlier layouts, and nine whole sign-offs
+# the clock pair on the earlier layouts, and eleven whole sign-offs
 signoff-all: signoff
 	$(MAKE) --no-print-directory signoff-earlier
 
@@ -305,6 +307,14 @@ signoff-earlier:
 	$(call signoff_step,lr-equiv,$(MAKE) --no-print-directory lr-equiv lr-equiv-bad)
 	$(call signoff_step,lr-bench,$(MAKE) --no-print-directory lr-bench lr-bench-160-bad lr-delay-change-bad lr-align-random-1.5)
 	$(call signoff_step,lr-handoff,$(MAKE) --no-print-directory lr-handoff-checks lr-pin-order lr-pin-order-bad)
+	$(call signoff_step,crossing-checks,$(MAKE) --no-print-directory crossing-checks)
+	$(call signoff_step,crossing-equiv,$(MAKE) --no-print-directory crossing-equiv crossing-equiv-bad)
+	$(call signoff_step,crossing-bench,$(MAKE) --no-print-directory crossing-model crossing-bench crossing-bench-bad)
+	$(call signoff_step,crossing-handoff,$(MAKE) --no-print-directory crossing-handoff-checks)
+	$(call signoff_step,lr-crossing-checks,$(MAKE) --no-print-directory lr-crossing-checks)
+	$(call signoff_step,lr-crossing-equiv,$(MAKE) --no-print-directory lr-crossing-equiv lr-crossing-equiv-bad)
+	$(call signoff_step,lr-crossing-bench,$(MAKE) --no-print-directory lr-crossing-model lr-crossing-bench lr-crossing-bench-bad)
+	$(call signoff_step,lr-crossing-handoff,$(MAKE) --no-print-directory lr-crossing-handoff-checks)
 	$(call signoff_step,clock-pair-bad,$(MAKE) --no-print-directory clock-pair-bad CLOCK_PAIR_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_step,signoff-1.0,signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full)
 	$(call signoff_step,signoff-1.1,signoff run signoff/$(DESIGN_NAME)-$(ECO).toml -j $(SIGNOFF_ECO_THREADS) --out $(ECO_DIR)/signoff_full)
@@ -313,6 +323,9 @@ signoff-earlier:
 	$(call signoff_step,signoff-1.4,signoff run signoff/$(DESIGN_NAME)-spare.toml -j $(SIGNOFF_THREADS) --out $(SPARE_DIR)/signoff_full)
 	$(call signoff_step,signoff-1.5,signoff run signoff/$(DESIGN_NAME)-align.toml -j $(SIGNOFF_THREADS) --out $(ALIGN_DIR)/signoff_full)
 	$(call signoff_step,signoff-lr-1.0,signoff run signoff/$(LR_TOP).toml -j $(SIGNOFF_THREADS) --out $(LR_DIR)/signoff_full)
+	$(call signoff_step,signoff-1.6,signoff run signoff/$(DESIGN_NAME)-crossing.toml -j $(SIGNOFF_THREADS) --out $(CROSSING_DIR)/signoff_full)
+	$(call signoff_step,signoff-lr-1.1,signoff run signoff/$(LR_TOP)-crossing.toml -j $(SIGNOFF_THREADS) --out $(LRC_DIR)/signoff_full)
+	$(call signoff_step,crossing-table-range,$(MAKE) --no-print-directory crossing-table-range lr-crossing-table-range)
 	$(call signoff_step,fast-table-range,$(MAKE) --no-print-directory fast-table-range)
 	$(call signoff_step,spare-table-range,$(MAKE) --no-print-directory spare-table-range)
 	$(call signoff_step,align-table-range,$(MAKE) --no-print-directory align-table-range)

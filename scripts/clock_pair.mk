@@ -1,11 +1,12 @@
 # Clock pair: sign-off's slack with clk_cfg's source latency moved to each
 # edge of the window that the chip keeps (constraints/clk_cfg_late.sdc and
 # clk_cfg_early.sdc), on a routed layout. Setup at SS and hold at SS and FF
-# in the functional mode must pass on releases 1.6 and bagan_jc_lr 1.1, and
-# the same timing must fail on release 1.5 and bagan_jc_lr 1.0.
+# in the functional mode must pass on the current releases (1.7 and
+# bagan_jc_lr 1.2), and the same timing must fail on release 1.5 and
+# bagan_jc_lr 1.0, which cross without the core copies.
 CLOCK_PAIR_DIR      ?= $(BUILD)/clock_pair
 CLOCK_PAIR_THREADS  ?= 4
-CLOCK_PAIR_CONFIGS  ?= $(DESIGN_NAME)-crossing $(LR_TOP)-crossing
+CLOCK_PAIR_CONFIGS  ?= $(DESIGN_NAME)-reset_hold $(LR_TOP)-reset_hold
 CLOCK_PAIR_EARLIER  ?= $(DESIGN_NAME)-align $(LR_TOP)
 
 clock_pair_run = \

@@ -79,3 +79,17 @@ lr-crossing-integration-figures:
 	  INTEGRATION_DB=$(lrc_final_dir)/$(LR_TOP).odb INTEGRATION_DEF=$(lrc_final_dir)/$(LR_TOP).def \
 	  INTEGRATION_SPEF=$(lrc_final_dir)/final.spef INTEGRATION_NETLIST=$(lrc_final_dir)/$(LR_TOP).v \
 	  INTEGRATION_SIGNOFF=$(LRC_DIR)/signoff_full/report.json
+
+# Release 1.7 and bagan_jc_lr 1.2
+.PHONY: reset-hold-integration-figures lr-reset-hold-integration-figures
+reset-hold-integration-figures:
+	$(rh_views) integration-figures INTEGRATION_DOC=doc/integration/reset_hold \
+	  INTEGRATION_DB=$(rh_final_dir)/$(DESIGN_NAME).odb INTEGRATION_DEF=$(rh_final_dir)/$(DESIGN_NAME).def \
+	  INTEGRATION_SPEF=$(rh_final_dir)/final.spef INTEGRATION_NETLIST=$(rh_final_dir)/$(DESIGN_NAME).v \
+	  INTEGRATION_SIGNOFF=$(RH_DIR)/signoff_full/report.json
+
+lr-reset-hold-integration-figures:
+	$(lrh_views) integration-figures INTEGRATION_DOC=doc/integration/long_reach_reset_hold \
+	  INTEGRATION_DB=$(lrh_final_dir)/$(LR_TOP).odb INTEGRATION_DEF=$(lrh_final_dir)/$(LR_TOP).def \
+	  INTEGRATION_SPEF=$(lrh_final_dir)/final.spef INTEGRATION_NETLIST=$(lrh_final_dir)/$(LR_TOP).v \
+	  INTEGRATION_SIGNOFF=$(LRH_DIR)/signoff_full/report.json

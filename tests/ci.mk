@@ -1,14 +1,15 @@
 # Checks run on every landing. Each step is a make target so that a failure
 # names itself; `make ci` runs them all and stops at none.
 
-CI_STEPS = ci-model ci-unit ci-bench eco-model eco-bench eco-bench-bad eco-equiv align-model align-bench-test align-bench-bad \
+CI_STEPS = ci-model ci-unit eco-model eco-bench eco-bench-bad eco-equiv align-model align-bench-test align-bench-bad \
            lr-lock lr-model lr-bench-test lr-bench-160-bad lr-delay-change-bad \
            crossing-lock crossing-model crossing-bench-test crossing-bench-bad \
            lr-crossing-lock lr-crossing-model lr-crossing-bench-test lr-crossing-bench-bad \
-           ci-sync-random ci-sync-random-bad place \
-           check-floorplan check-floorplan-bad \
-           check-floorplan-fit-bad \
-           check-place check-place-bad check-reset-x check-reset-x-bad ci-equiv ci-early
+           reset-hold-model reset-hold-bench-test reset-hold-bench-bad \
+           lr-reset-hold-model lr-reset-hold-bench-test lr-reset-hold-bench-bad \
+           ci-sync-random ci-sync-random-bad check-floorplan-fit-bad \
+           reset-hold-ci-bench reset-hold-ci-place reset-hold-ci-check-place reset-hold-ci-equiv reset-hold-ci-early \
+           lr-reset-hold-ci-bench lr-reset-hold-ci-place lr-reset-hold-ci-check-place lr-reset-hold-ci-equiv lr-reset-hold-ci-early
 
 .PHONY: ci ci-model ci-unit ci-bench ci-sync-random ci-sync-random-bad ci-equiv ci-early
 
@@ -87,3 +88,56 @@ ci-equiv: $(BUILD)/place/placed.odb
 
 ci-early: $(BUILD)/place/placed.odb $(macro_views)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/placed.def --out $(BUILD)/ci/early
+
+# The delivered configurations, release 1.7 and bagan_jc_lr 1.2: sign-off's
+# bench with coverage and mutants, the flow through global placement and its
+# gate, equivalence of the placed netlist with the patched RTL, and the early
+# sign-off on the placed layout.
+.PHONY: reset-hold-ci-bench reset-hold-ci-place reset-hold-ci-check-place reset-hold-ci-checks lr-reset-hold-ci-checks reset-hold-ci-equiv reset-hold-ci-early \
+        lr-reset-hold-ci-bench lr-reset-hold-ci-place lr-reset-hold-ci-check-place lr-reset-hold-ci-equiv lr-reset-hold-ci-early
+
+reset-hold-ci-bench: reset-hold-src
+	signoff run signoff/$(DESIGN_NAME)-reset_hold.toml --only lock,design,bench,coverage,mutants --out $(RH_DIR)/ci/bench
+
+reset-hold-ci-place: reset-hold-place
+	$(rh_make) macro-views
+
+reset-hold-ci-check-place:
+	$(rh_make) -o $(RH_DIR)/place/placed.odb check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory reset-hold-ci-checks
+
+reset-hold-ci-checks:
+	$(MAKE) --no-print-directory check-place check-place-bad check-reset-x check-reset-x-bad \
+	  CHECK_DIR=$(RH_DIR)/ci/checks FLOW_VARIANT=$(RH) PLACE_DB=$(RH_DIR)/place/placed.odb \
+	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(RH_SRC)/rtl/files.f | tr '\n' ' ')"
+
+reset-hold-ci-equiv: reset-hold-src
+	@$(call need_hints,$(RH_SYNTH_DIR)/hints,reset-hold-synth)
+	$(rh_equiv) EQUIV_NETLIST=$(RH_DIR)/place/placed.v EQUIV_DIR=$(RH_DIR)/ci/equiv
+
+reset-hold-ci-early:
+	test -f $(RH_DIR)/place/placed.def || { echo "no placed layout of release 1.7: run make reset-hold-ci-place"; exit 1; }
+	signoff run signoff/$(DESIGN_NAME)-reset_hold.toml --early $(RH_DIR)/place/placed.def --out $(RH_DIR)/ci/early
+
+lr-reset-hold-ci-bench: lr-reset-hold-src
+	signoff run signoff/$(LR_TOP)-reset_hold.toml --only lock,design,bench,coverage,mutants --out $(LRH_DIR)/ci/bench
+
+lr-reset-hold-ci-place: lr-reset-hold-place
+	$(lrh_make) macro-views
+
+lr-reset-hold-ci-check-place:
+	$(lrh_make) -o $(LRH_DIR)/place/placed.odb check-floorplan lr-reset-hold-floorplan-bad-run
+	$(MAKE) --no-print-directory lr-reset-hold-ci-checks
+
+lr-reset-hold-ci-checks:
+	$(MAKE) --no-print-directory check-place check-place-bad check-reset-x check-reset-x-bad \
+	  CHECK_DIR=$(LRH_DIR)/ci/checks FLOW_VARIANT=$(LRH) PLACE_DB=$(LRH_DIR)/place/placed.odb \
+	  reset_x_rtl="$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(LRH_SRC)/rtl/files.f | tr '\n' ' ')"
+
+lr-reset-hold-ci-equiv: lr-reset-hold-src
+	@$(call need_hints,$(LRH_SYNTH_DIR)/hints,lr-reset-hold-synth)
+	$(lrh_equiv) EQUIV_NETLIST=$(LRH_DIR)/place/placed.v EQUIV_DIR=$(LRH_DIR)/ci/equiv
+
+lr-reset-hold-ci-early:
+	test -f $(LRH_DIR)/place/placed.def || { echo "no placed layout of bagan_jc_lr 1.2: run make lr-reset-hold-ci-place"; exit 1; }
+	signoff run signoff/$(LR_TOP)-reset_hold.toml --early $(LRH_DIR)/place/placed.def --out $(LRH_DIR)/ci/early
