@@ -7,8 +7,8 @@ $(RH_SYNTH_DIR)/inputs.sha: $(RH_SRC)/rtl/files.f FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum tools/synth.tcl $$(cat $(RH_SRC)/rtl/files.f) $(FAST_SYNTH_SDC) constraints/bagan_jc_common.sdc; \
 	   echo 'TOP=$(TOP) EFFORT=$(SYNTH_EFFORT) GATE=$(POWER_CLOCK_GATE) BITS=$(POWER_CLOCK_GATE_BITS)'; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	  | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@ $@.$$$$.new; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(RH_SYNTH_NETLIST): $(RH_SYNTH_DIR)/inputs.sha
 	rm -rf $(RH_SYNTH_DIR)/hints
@@ -24,8 +24,8 @@ $(LRH_SYNTH_DIR)/inputs.sha: $(LRH_SRC)/rtl/files.f FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum tools/synth.tcl $$(cat $(LRH_SRC)/rtl/files.f) $(FAST_SYNTH_SDC) constraints/bagan_jc_common.sdc; \
 	   echo 'TOP=$(LR_TOP) EFFORT=$(SYNTH_EFFORT) GATE=$(POWER_CLOCK_GATE) BITS=$(POWER_CLOCK_GATE_BITS) MACROS=$(LR_SYNTH_MACROS)'; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	  | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@ $@.$$$$.new; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(LRH_SYNTH_NETLIST): $(LRH_SYNTH_DIR)/inputs.sha
 	rm -rf $(LRH_SYNTH_DIR)/hints
