@@ -14,8 +14,8 @@ lr-reset-hold-src: $(LRH_SRC)/rtl/files.f
 
 $(LRH_DIR)/src.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ALIGN_PATCHES) $(LR_PATCHES) $(LRC_PATCHES) $(LRH_PATCHES) $(eco_copied_files) | sha256sum > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_PATCHES) $(ALIGN_PATCHES) $(LR_PATCHES) $(LRC_PATCHES) $(LRH_PATCHES) $(eco_copied_files) | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@ $@.$$$$.new; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(LRH_SRC)/rtl/files.f: $(LRH_DIR)/src.sha
 	rm -rf $(LRH_SRC) && mkdir -p $(LRH_SRC)

@@ -16,8 +16,8 @@ reset-hold-src: $(RH_SRC)/rtl/files.f
 
 $(RH_DIR)/src.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ALIGN_PATCHES) $(CROSSING_PATCHES) $(RH_PATCHES) $(eco_copied_files) | sha256sum > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_PATCHES) $(ALIGN_PATCHES) $(CROSSING_PATCHES) $(RH_PATCHES) $(eco_copied_files) | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@ $@.$$$$.new; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(RH_SRC)/rtl/files.f: $(RH_DIR)/src.sha
 	rm -rf $(RH_SRC) && mkdir -p $(RH_SRC)

@@ -1,5 +1,7 @@
 # Checks run on every landing. Each step is a make target so that a failure
-# names itself; `make ci` runs them all and stops at none.
+# names itself; `make ci` runs them all and stops at none. The delivered
+# configurations' flow runs in a lane of its own beside the other steps, one
+# lane for bagan_jc_lr 1.2, with a pinned thread count each.
 
 CI_STEPS = ci-model ci-unit eco-model eco-bench eco-bench-bad eco-equiv align-model align-bench-test align-bench-bad \
            lr-lock lr-model lr-bench-test lr-bench-160-bad lr-delay-change-bad \
@@ -8,18 +10,32 @@ CI_STEPS = ci-model ci-unit eco-model eco-bench eco-bench-bad eco-equiv align-mo
            reset-hold-model reset-hold-bench-test reset-hold-bench-bad \
            lr-reset-hold-model lr-reset-hold-bench-test lr-reset-hold-bench-bad \
            ci-sync-random ci-sync-random-bad check-floorplan-fit-bad \
-           reset-hold-ci-bench reset-hold-ci-place reset-hold-ci-check-place reset-hold-ci-equiv reset-hold-ci-early \
-           lr-reset-hold-ci-bench lr-reset-hold-ci-place lr-reset-hold-ci-check-place lr-reset-hold-ci-equiv lr-reset-hold-ci-early
+           reset-hold-ci-bench reset-hold-ci-place reset-hold-ci-check-place reset-hold-ci-equiv reset-hold-ci-early
+CI_LANE  = lr-reset-hold-ci-bench lr-reset-hold-ci-place lr-reset-hold-ci-check-place lr-reset-hold-ci-equiv \
+           lr-reset-hold-ci-early
+CI_BENCH_THREADS ?= 6
+CI_LANE_LOG       = $(BUILD)/ci/lane.log
 
 .PHONY: ci ci-model ci-unit ci-bench ci-sync-random ci-sync-random-bad ci-equiv ci-early
 
+ci_steps = passed=0; failed=0; \
+  for step in $(1); do \
+    echo "=== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+  done; \
+  echo "$(2): $$passed passed, $$failed failed"
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
+	@mkdir -p $(dir $(CI_LANE_LOG)); \
+	( $(call ci_steps,$(CI_LANE),ci lane) ) > $(CI_LANE_LOG) 2>&1 & lane=$$!; \
+	$(call ci_steps,$(CI_STEPS),ci steps); \
+	wait $$lane; \
+	cat $(CI_LANE_LOG); \
+	lane_counts=$$(sed -n 's/^ci lane: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(CI_LANE_LOG)); \
+	test -n "$$lane_counts" || { echo "ci: the lane printed no summary"; exit 1; }; \
+	read -r lane_passed lane_failed <<< "$$lane_counts"; \
+	passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -97,7 +113,7 @@ ci-early: $(BUILD)/place/placed.odb $(macro_views)
         lr-reset-hold-ci-bench lr-reset-hold-ci-place lr-reset-hold-ci-check-place lr-reset-hold-ci-equiv lr-reset-hold-ci-early
 
 reset-hold-ci-bench: reset-hold-src
-	signoff run signoff/$(DESIGN_NAME)-reset_hold.toml --only lock,design,bench,coverage,mutants --out $(RH_DIR)/ci/bench
+	signoff run signoff/$(DESIGN_NAME)-reset_hold.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_THREADS) --out $(RH_DIR)/ci/bench
 
 reset-hold-ci-place: reset-hold-place
 	$(rh_make) macro-views
@@ -120,7 +136,7 @@ reset-hold-ci-early:
 	signoff run signoff/$(DESIGN_NAME)-reset_hold.toml --early $(RH_DIR)/place/placed.def --out $(RH_DIR)/ci/early
 
 lr-reset-hold-ci-bench: lr-reset-hold-src
-	signoff run signoff/$(LR_TOP)-reset_hold.toml --only lock,design,bench,coverage,mutants --out $(LRH_DIR)/ci/bench
+	signoff run signoff/$(LR_TOP)-reset_hold.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_THREADS) --out $(LRH_DIR)/ci/bench
 
 lr-reset-hold-ci-place: lr-reset-hold-place
 	$(lrh_make) macro-views
