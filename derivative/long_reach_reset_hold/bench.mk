@@ -7,16 +7,14 @@ LRH_BENCH_DIR := $(LRH_DIR)/bench
 LRH_FULL_DIR  := $(LRH_DIR)/bench_full
 LRH_BAD_DIR   := $(LRH_DIR)/bench_bad
 
-# sign-off's run of the new tests, as in eco/reset_hold/bench.mk
-LRH_SIGNOFF_CHAIN := reset_cfg_hold+delay_step+lr_delay_change
-
 lr-reset-hold-model: lr-reset-hold-src
 	python3 -m pytest -q -p no:cacheprovider $(LRH_SRC)/tests/test_model.py
 
 lr-reset-hold-bench-test: lr-reset-hold-src
 	rm -rf $(LRH_BENCH_DIR) && mkdir -p $(LRH_BENCH_DIR)
 	$(call crossing_sim_list,$(LRH_SRC)/rtl/files.f,$(LRH_SRC)/tb,fakeregfile_128x64,$(LRH_BENCH_DIR)/sim.f)
-	$(call rh_timed_runs,$(LRH_BENCH_DIR)/sim.f,$(LRH_BENCH_DIR),$(RH_NEW_TESTS) $(LRH_SIGNOFF_CHAIN),lr-reset-hold-bench-test)
+	$(call rh_timed_runs,$(LRH_BENCH_DIR)/sim.f,$(LRH_BENCH_DIR),$(RH_NEW_TESTS),lr-reset-hold-bench-test)
+	$(call rh_before_run,$(LRH_BENCH_DIR)/sim.f,lr_delay_change,$(LRH_BENCH_DIR)/before.log,lr-reset-hold-bench-test)
 
 # The whole bench, bagan_jc_lr 1.1's runs included
 lr-reset-hold-bench: lr-reset-hold-src

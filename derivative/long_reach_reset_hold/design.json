@@ -103,7 +103,7 @@
       "+test=status",
       "+test=control_align",
       "+test=lr_delay_sweep",
-      "+test=reset_cfg_hold+delay_step+lr_delay_change",
+      "+test=lr_delay_change +before=reset_cfg_hold,delay_step",
       "+test=lr_lag160",
       "+test=crossing_latency",
       "+test=crossing_core_reset",

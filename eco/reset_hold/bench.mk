@@ -7,9 +7,18 @@ RH_BENCH_DIR := $(RH_DIR)/bench
 RH_FULL_DIR  := $(RH_DIR)/bench_full
 RH_NEW_TESTS := reset_cfg_hold delay_step
 
-# Sign-off's bench takes twelve runs at most, so its run of the new tests chains
-# them before an earlier test in one simulation. The chain runs here too.
-RH_SIGNOFF_CHAIN := reset_cfg_hold+delay_step+reset_core
+# Sign-off's bench takes twelve runs at most, so it runs the new tests ahead of
+# an earlier one in one simulation (+before). That run is made here too.
+comma := ,
+RH_BEFORE := reset_cfg_hold$(comma)delay_step
+
+# $(call rh_before_run,LIST,TEST,LOG,TARGET): TEST after the new tests, as sign-off runs it
+define rh_before_run
+status=0; timeout 600 $(call SIM_RTL_RUN,$(1),bagan_jc_tb,+test=$(2) +before=$(RH_BEFORE) +seed=1 $(CROSSING_BENCH_ARGS)) \
+  > $(3) 2>&1 || status=$$?; \
+grep -E '^(FIGURE|BENCH)' $(3) | sed 's/^/$(2) after $(RH_BEFORE): /'; \
+grep -q '^BENCH PASS$$' $(3) && test $$status -eq 0 || { echo "$(4): $(2) after $(RH_BEFORE) failed (exit $$status)"; exit 1; }
+endef
 
 # A new run that takes this long has lost the room that sign-off's budget needs
 RH_RUN_LIMIT_MS := 20000
@@ -32,7 +41,8 @@ reset-hold-model: reset-hold-src
 reset-hold-bench-test: reset-hold-src
 	rm -rf $(RH_BENCH_DIR) && mkdir -p $(RH_BENCH_DIR)
 	$(call crossing_sim_list,$(RH_SRC)/rtl/files.f,$(RH_SRC)/tb,fakeregfile_64x64,$(RH_BENCH_DIR)/sim.f)
-	$(call rh_timed_runs,$(RH_BENCH_DIR)/sim.f,$(RH_BENCH_DIR),$(RH_NEW_TESTS) $(RH_SIGNOFF_CHAIN),reset-hold-bench-test)
+	$(call rh_timed_runs,$(RH_BENCH_DIR)/sim.f,$(RH_BENCH_DIR),$(RH_NEW_TESTS),reset-hold-bench-test)
+	$(call rh_before_run,$(RH_BENCH_DIR)/sim.f,reset_core,$(RH_BENCH_DIR)/before.log,reset-hold-bench-test)
 
 # The whole bench, release 1.6's runs included
 reset-hold-bench: reset-hold-src

@@ -98,7 +98,7 @@
       "+test=lms",
       "+test=tone",
       "+test=align",
-      "+test=reset_cfg_hold+delay_step+reset_core",
+      "+test=reset_core +before=reset_cfg_hold,delay_step",
       "+test=reset_adc",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=status",

@@ -41,15 +41,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The clock-lane latency is measured with a tap of 1.0 on ``xi`` and a phase
  step of 0.4 turn on a clean tone. Before the step the estimate is exactly
-@@ -393,6 +406,46 @@
+@@ -393,6 +406,47 @@
  reset values during the reset and after it. ``make lr-crossing-bench-bad``
  does the same for ``bagan_jc_lr`` 1.0 and 1.1.
  
-+A run may join tests with ``+``, which then run one after the other in
-+one simulation. Sign-off's bench takes at most twelve runs, so it runs the
-+two tests below as ``+test=reset_cfg_hold+delay_step+reset_core``. An earlier test
-+does not always pass after another one, so only this chain is used, and
-+the project's bench runs it as well as each test on its own.
++Sign-off's bench takes at most twelve runs, so it runs the two tests
++below ahead of another in one simulation (``+test=reset_core +before=reset_cfg_hold,delay_step``),
++and the project's bench runs that run as well as each test on its own.
++The two tests run in processes of their own, which the test selection
++starts: inlined into it, they made the compiled bench's largest function
++too slow to compile.
 +
 +``reset_cfg_hold`` judges each ``clk_cfg`` edge on the outputs as they
 +stand before it. The reset chain releases the domain four edges after
@@ -123,67 +124,27 @@ diff -ruN a/tb/bagan_jc_tb.sv b/tb/bagan_jc_tb.sv
          return data_word(lane, index);
        end
      endcase
-@@ -1024,15 +1040,15 @@
-       end
-     end
-     note($sformatf("test %s, seed %0d, core period %.4f ns", test_name, seed, period_ns));
--    watchdog_ns = 1000.0 * period_ns * real'(watchdog_cycles(test_name));
-+    watchdog_ns = 1000.0 * period_ns * real'(run_watchdog_cycles(test_name));
-     fork
-       begin
-         #(watchdog_ns);
--        fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles(test_name)));
-+        fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, run_watchdog_cycles(test_name)));
+@@ -1032,6 +1048,7 @@
          finish_run();
        end
      join_none
--    run_test(test_name);
-+    run_tests(test_name);
++    run_before_tests();
+     run_test(test_name);
      finish_run();
    end
- 
 diff -ruN a/tb/bagan_jc_tb_tests.svh b/tb/bagan_jc_tb_tests.svh
 --- a/tb/bagan_jc_tb_tests.svh
 +++ b/tb/bagan_jc_tb_tests.svh
-@@ -30,10 +30,37 @@
+@@ -30,6 +30,8 @@
      "crossing_latency": test_crossing_latency();
      "crossing_core_reset": test_crossing_core_reset();
      "crossing_read_after_write": test_crossing_read_after_write();
-+    "reset_cfg_hold": test_reset_cfg_hold();
-+    "delay_step": test_delay_step();
++    "reset_cfg_hold": run_in_process(RESET_CFG_HOLD_PROCESS);
++    "delay_step": run_in_process(DELAY_STEP_PROCESS);
      default: fail($sformatf("unknown test %s", name));
    endcase
  endtask
- 
-+// A run may join several tests with '+' (test=reset_core+reset_adc). They run one after
-+// the other in one simulation, each from its own bring-up, so that sign-off's twelve runs
-+// can hold every test.
-+function automatic int run_watchdog_cycles(string names);
-+  int start = 0;
-+  int cycles = 0;
-+  for (int i = 0; i <= names.len(); i++) begin
-+    if (i == names.len() || names[i] == "+") begin
-+      cycles += watchdog_cycles(names.substr(start, i - 1));
-+      start = i + 1;
-+    end
-+  end
-+  return cycles;
-+endfunction
-+
-+task automatic run_tests(string names);
-+  int start = 0;
-+  for (int i = 0; i <= names.len(); i++) begin
-+    if (i == names.len() || names[i] == "+") begin
-+      run_test(names.substr(start, i - 1));
-+      start = i + 1;
-+    end
-+  end
-+endtask
-+
- // Traffic with the index pattern
- task automatic bring_up_pattern();
-   start_all();
-@@ -657,13 +684,13 @@
+@@ -657,13 +659,13 @@
        s_axi_wvalid <= #DRIVE 1'b1;
        s_axi_araddr <= #DRIVE ADDR_ID;
        s_axi_arvalid <= #DRIVE 1'b1;
@@ -202,7 +163,7 @@ diff -ruN a/tb/bagan_jc_tb_tests.svh b/tb/bagan_jc_tb_tests.svh
        s_axi_awvalid <= #DRIVE 1'b0;
        s_axi_wvalid <= #DRIVE 1'b0;
        s_axi_arvalid <= #DRIVE 1'b0;
-@@ -1912,3 +1939,4 @@
+@@ -1912,3 +1914,4 @@
  endtask
  
  `include "jc_crossing_tests.svh"
@@ -210,7 +171,7 @@ diff -ruN a/tb/bagan_jc_tb_tests.svh b/tb/bagan_jc_tb_tests.svh
 diff -ruN a/tb/jc_reset_hold_tests.svh b/tb/jc_reset_hold_tests.svh
 --- a/tb/jc_reset_hold_tests.svh
 +++ b/tb/jc_reset_hold_tests.svh
-@@ -0,0 +1,496 @@
+@@ -0,0 +1,540 @@
 +// Runs of the held handshakes and the DELAY steps (release 1.7, bagan_jc_lr 1.2), included last
 +
 +// Requests held across a configuration reset
@@ -706,4 +667,48 @@ diff -ruN a/tb/jc_reset_hold_tests.svh b/tb/jc_reset_hold_tests.svh
 +    fail($sformatf("%0d of %0d output words invalid, not about half", step_invalid, step_compared));
 +  write_expect(ADDR_CONTROL, 32'h0);
 +  valid_random = '0;
++endtask
++
++// These two tests run in processes of their own, which run_test starts and
++// waits for. Inlined into the test selection, they made the one function
++// that the compiled bench builds from it too slow to compile.
++localparam int RESET_CFG_HOLD_PROCESS = 0;
++localparam int DELAY_STEP_PROCESS = 1;
++
++bit [1:0] process_start = '0;
++bit [1:0] process_done = '0;
++
++initial begin : reset_cfg_hold_process
++  wait (process_start[RESET_CFG_HOLD_PROCESS]);
++  test_reset_cfg_hold();
++  process_done[RESET_CFG_HOLD_PROCESS] = 1'b1;
++end
++
++initial begin : delay_step_process
++  wait (process_start[DELAY_STEP_PROCESS]);
++  test_delay_step();
++  process_done[DELAY_STEP_PROCESS] = 1'b1;
++end
++
++task automatic run_in_process(int index);
++  process_start[index] = 1'b1;
++  wait (process_done[index]);
++endtask
++
++// +before=NAME,NAME runs those of the two tests above ahead of +test in the
++// same simulation, so that sign-off's twelve runs can hold them.
++task automatic run_before_tests();
++  string names;
++  int start = 0;
++  if (!$value$plusargs("before=%s", names)) return;
++  for (int i = 0; i <= names.len(); i++) begin
++    if (i == names.len() || names[i] == ",") begin
++      case (names.substr(start, i - 1))
++        "reset_cfg_hold": run_in_process(RESET_CFG_HOLD_PROCESS);
++        "delay_step": run_in_process(DELAY_STEP_PROCESS);
++        default: fail($sformatf("+before names %s, which is not a test that runs first", names.substr(start, i - 1)));
++      endcase
++      start = i + 1;
++    end
++  end
 +endtask
