@@ -99,6 +99,31 @@ bagan_jc-power,setup_slack_ns,0.014277
 bagan_jc-power,synth_cells,39915
 bagan_jc-power,timed_endpoints,36147
 bagan_jc-power,wire_length_um,230839
+bagan_jc-reset_hold,bench_ck_latency_cycles,25
+bagan_jc-reset_hold,bench_control_align_bypass_latency_cycles,1
+bagan_jc-reset_hold,bench_control_align_enable_latency_cycles,1
+bagan_jc-reset_hold,bench_control_align_freeze_latency_cycles,1
+bagan_jc-reset_hold,bench_control_align_invert_latency_cycles,1
+bagan_jc-reset_hold,bench_crossing_align_read_cycles,4
+bagan_jc-reset_hold,bench_crossing_status_clear_read_cycles,4
+bagan_jc-reset_hold,bench_crossing_tap_write_read_cycles,4
+bagan_jc-reset_hold,bench_delay_step_lane_changes,44
+bagan_jc-reset_hold,bench_jitter_removed_db,9.15
+bagan_jc-reset_hold,bench_reset_cfg_hold_take_edges,6
+bagan_jc-reset_hold,bench_samples_per_cycle,16
+bagan_jc-reset_hold,cell_area_um2,7090.3
+bagan_jc-reset_hold,core_area_um2,14637.4
+bagan_jc-reset_hold,die_area_um2,15764.6
+bagan_jc-reset_hold,excepted_endpoints,298
+bagan_jc-reset_hold,exceptions,11
+bagan_jc-reset_hold,hold_slack_ns,0.01002
+bagan_jc-reset_hold,max_delays_ns,0.5
+bagan_jc-reset_hold,period_ns,0.83333
+bagan_jc-reset_hold,power_mw,60.2196
+bagan_jc-reset_hold,setup_slack_ns,0.011839
+bagan_jc-reset_hold,synth_cells,40943
+bagan_jc-reset_hold,timed_endpoints,37407
+bagan_jc-reset_hold,wire_length_um,237463
 bagan_jc-spare,bench_ck_latency_cycles,25
 bagan_jc-spare,bench_jitter_removed_db,9.15
 bagan_jc-spare,bench_polarity_jitter_removed_db,9.68
@@ -186,3 +211,29 @@ bagan_jc_lr-crossing,setup_slack_ns,0.01321
 bagan_jc_lr-crossing,synth_cells,42185
 bagan_jc_lr-crossing,timed_endpoints,40111
 bagan_jc_lr-crossing,wire_length_um,231077
+bagan_jc_lr-reset_hold,bench_ck_latency_cycles,25
+bagan_jc_lr-reset_hold,bench_control_align_bypass_latency_cycles,1
+bagan_jc_lr-reset_hold,bench_control_align_enable_latency_cycles,1
+bagan_jc_lr-reset_hold,bench_control_align_freeze_latency_cycles,1
+bagan_jc_lr-reset_hold,bench_control_align_invert_latency_cycles,1
+bagan_jc_lr-reset_hold,bench_crossing_align_read_cycles,4
+bagan_jc_lr-reset_hold,bench_crossing_status_clear_read_cycles,4
+bagan_jc_lr-reset_hold,bench_crossing_tap_write_read_cycles,4
+bagan_jc_lr-reset_hold,bench_delay_step_lane_changes,44
+bagan_jc_lr-reset_hold,bench_lag160_jitter_removed_db,8.87
+bagan_jc_lr-reset_hold,bench_lag160_nominal_jitter_removed_db,8.87
+bagan_jc_lr-reset_hold,bench_reset_cfg_hold_take_edges,6
+bagan_jc_lr-reset_hold,bench_samples_per_cycle,16
+bagan_jc_lr-reset_hold,cell_area_um2,7601.04
+bagan_jc_lr-reset_hold,core_area_um2,15419
+bagan_jc_lr-reset_hold,die_area_um2,16574.7
+bagan_jc_lr-reset_hold,excepted_endpoints,298
+bagan_jc_lr-reset_hold,exceptions,11
+bagan_jc_lr-reset_hold,hold_slack_ns,0.010315
+bagan_jc_lr-reset_hold,max_delays_ns,0.5
+bagan_jc_lr-reset_hold,period_ns,0.83333
+bagan_jc_lr-reset_hold,power_mw,72.7972
+bagan_jc_lr-reset_hold,setup_slack_ns,0.012085
+bagan_jc_lr-reset_hold,synth_cells,42814
+bagan_jc_lr-reset_hold,timed_endpoints,40111
+bagan_jc_lr-reset_hold,wire_length_um,235237
