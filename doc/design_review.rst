@@ -258,14 +258,19 @@ The plan of the long-reach derivative ``bagan_jc_lr`` had five findings.
        mid-traffic ``DELAY`` write misstates a decrease, which skips samples
        with every output valid.
      - ``doc/interface.rst`` and ``doc/plan.rst`` state the outcome by
-       direction for both levels. The bench found that ``bagan_jc`` gives
-       one wrong word, shown valid, at an odd step (the half select takes
-       ``DELAY`` a cycle after the address). ``bagan_jc_lr`` registers
-       ``DELAY`` for the half select and the valid tap, and the limitation
-       of ``bagan_jc`` is listed.
+       direction for both levels. ``bagan_jc_lr`` registers ``DELAY`` for
+       the half select and the valid tap, so both follow the word that the
+       address read, and ``bagan_jc`` does the same from release 1.7 (in
+       releases 1.0 to 1.6 they took the new ``DELAY`` a cycle before that
+       word, which gave one wrong word or valid bit at every step).
      - bench run ``lr_delay_change`` (255 to 4, 4 to 255, 100 to 101, 101
        to 100) passes on the derivative; ``lr-delay-change-bad`` with
-       ``bagan_jc``'s half select fails it with 16 errors (r28)
+       ``bagan_jc``'s half select fails it with 16 errors (r28). Bench run
+       ``delay_step`` (even and odd steps up and down with random invalid
+       words, every output word and valid bit compared) passes on release
+       1.7 and ``bagan_jc_lr`` 1.1 and 1.2 and fails on release 1.6 with
+       one error for each of its 44 lane changes (``make
+       reset-hold-bench-bad``, r34)
    * - D3
      - medium
      - The leading-clock cover was about 20 ns in one section and 13.3 ns in

@@ -5,10 +5,10 @@ Release 1.0 of ``bagan_jc`` is the block at 1.125 GHz (18 GS/s, 4.5 GS/s a
 lane) as signed off in run r09. Every later release is built from it:
 release 1.1 by a functional ECO on its routed database, releases 1.2 and 1.3
 by new layouts of that function, release 1.4 by a layout with spare cells,
-release 1.5 by a metal-only change on release 1.4, and release 1.6 by a
-change of the RTL, laid out anew. ``bagan_jc_lr`` 1.0 is a derivative block
-with release 1.5's function and longer delay buffers, and ``bagan_jc_lr``
-1.1 takes release 1.6's change.
+release 1.5 by a metal-only change on release 1.4, and releases 1.6 and 1.7
+by changes of the RTL, laid out anew. ``bagan_jc_lr`` 1.0 is a derivative
+block with release 1.5's function and longer delay buffers, and
+``bagan_jc_lr`` 1.1 and 1.2 take the changes of releases 1.6 and 1.7.
 The `README <../README.rst>`__ gives the figures of the current releases, and
 this document keeps those of every release with their pictures. Runs (r09 and
 so on) are the records of the `run table <../runs/README.rst>`__.
@@ -37,6 +37,12 @@ lr 1.0  745ac8f        r27-r30  ``bagan_jc_lr``: release 1.5's function with 128
                                 release 1.4's outline, pins and spare groups
 lr 1.1  f8883cc        r31-r33  ``bagan_jc_lr`` 1.0 with the same change, laid out anew on its
                                 outline and pins without its clock ECO
+1.7     cd44e6d        r34      release 1.6 with the AXI handshakes held from the fall of
+                                ``rst_cfg_n`` and the delay buffers' half select and valid tap
+                                on the read address's ``DELAY``, laid out anew on release 1.6's
+                                outline, pins and spare groups
+lr 1.2  cd44e6d        r34      ``bagan_jc_lr`` 1.1 with the AXI handshakes held from the fall of
+                                ``rst_cfg_n``, laid out anew on its outline and pins
 ======= ============== ======== ============================================================
 
 Runs r10, r12, r18, r20, r23, r26, r30 and r33 record the releases from a
@@ -405,11 +411,56 @@ their pictures:
 .. image:: clock_trees_long_reach_crossing.png
    :width: 560
 
+Release 1.7 and bagan_jc_lr 1.2
+-------------------------------
+
+Release 1.7 of ``bagan_jc`` and release 1.2 of ``bagan_jc_lr`` take no
+request on the AXI port from the fall of ``rst_cfg_n``: every ready and
+valid output is held low from the reset chain's second asynchronous stage,
+and a request still held at the release is taken after it (specification,
+Configuration). In release 1.7 the delay buffers' half select and valid
+tap take ``DELAY`` with the word that the read address fetched, so every
+step of ``DELAY`` in traffic skips or repeats exactly, as in every
+``bagan_jc_lr`` release (specification, Delay buffer). Releases 1.0 to 1.6
+and ``bagan_jc_lr`` 1.0 and 1.1 handshake in the first three ``clk_cfg``
+edges of a configuration reset applied alone and may leave a request taken
+there unanswered, and releases 1.0 to 1.6 give one word with a wrong valid
+bit (on an odd step, from the wrong half) at every ``DELAY`` step in
+traffic. Both new releases are laid out anew on their predecessors'
+settings, outlines and pins, signed off in run r34 and released at commit
+cd44e6d, and the README carries their figures. ``make
+reset-hold-layout-picture`` and ``make lr-reset-hold-layout-picture`` draw
+their pictures:
+
+.. image:: layout_reset_hold.png
+   :width: 560
+
+.. image:: layout_long_reach_reset_hold.png
+   :width: 560
+
+.. image:: clock_trees_reset_hold.png
+   :width: 560
+
+.. image:: clock_trees_long_reach_reset_hold.png
+   :width: 560
+
 Open items of earlier releases
 ------------------------------
 
-These items concern releases 1.0 to 1.5 and ``bagan_jc_lr`` 1.0 only. The
-README lists the items that still touch the current releases.
+These items concern releases 1.0 to 1.6 and ``bagan_jc_lr`` 1.0 and 1.1
+only. The README lists the items that still touch the current releases.
+
+* Releases 1.0 to 1.6 and ``bagan_jc_lr`` 1.0 and 1.1 handshake on the AXI
+  port in the first three ``clk_cfg`` edges of a configuration reset
+  applied alone, and a request taken there may act and never be answered
+  (r34).
+* In releases 1.0 to 1.6 every ``DELAY`` step in traffic gives one output
+  word with the valid bit of the new delay, and an odd step takes that word
+  from the other half of the packed pair (r34).
+* Release 1.6's hold at FF is 7.8 ps at ``rx_yi_data[5]``, and the SDC
+  read-back of ``bagan_jc_lr`` 1.1 misses 1 of 72 figures (the hand-off SDC
+  and sign-off's constraints time ``s_axi_arvalid`` from different clock
+  pins, r33).
 
 * Releases 1.4 and 1.5 keep 9.9 ps from ``tone_inc_q`` into the unwrap and
   4.6 ps of room for a late ``clk_cfg`` in the router's timing, and release

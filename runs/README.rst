@@ -375,3 +375,15 @@ short record beside this table.
      - 0
      - 48,652 and 50,934
      - 7,129 and 7,511
+   * - :doc:`r34_reset_hold`
+     - cd44e6d
+     - releases 1.7 and ``bagan_jc_lr`` 1.2: AXI handshakes held from the
+       fall of ``rst_cfg_n``, ``bagan_jc``'s ``DELAY`` step mended, new
+       layouts, bench, whole sign-offs with ``--record`` and ``--release``
+     - +11.8 and +12.1 (sign-off, 833.33 ps)
+     - 0
+     - +10.0 and +10.3 FF (sign-off)
+     - 0
+     - 0
+     - 48,733 and 51,294
+     - 7,090 and 7,601
