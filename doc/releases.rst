@@ -45,15 +45,17 @@ lr 1.2  cd44e6d        r34      ``bagan_jc_lr`` 1.1 with the AXI handshakes held
                                 ``rst_cfg_n``, laid out anew on its outline and pins
 ======= ============== ======== ============================================================
 
-Runs r10, r12, r18, r20, r23, r26, r30 and r33 record the releases from a
-clean checkout. In each, ``make signoff`` rebuilt every layout of the
+Runs r10, r12, r18, r20, r23, r26, r30, r33 and r34 record the releases
+from a clean checkout. In each, ``make signoff`` rebuilt every layout of the
 commit byte for byte (DEF sha256 abddc324... for 1.0, 853d44eb... for 1.1,
 068b9fb9... for 1.2, 377913381134... for 1.3, e262e60d... for 1.4,
 c65fc88f... for 1.5, bdafdb734301c7a7... for ``bagan_jc_lr`` 1.0,
-a372a9e08adff2d7... for 1.6 and 7cb7f9eb0ec73b93... for ``bagan_jc_lr``
-1.1), ran the own checks and gave SIGNOFF PASS in each whole sign-off, and
-``signoff run --release`` passed on that build for every configuration
-(seven in run r30, nine in run r33). From release 1.6 on, ``make
+a372a9e08adff2d7... for 1.6, 7cb7f9eb0ec73b93... for ``bagan_jc_lr`` 1.1,
+117fc3e03509d5d2... for 1.7 and cae1f0c077f6eefc... for ``bagan_jc_lr``
+1.2), ran the own checks and gave SIGNOFF PASS in each whole sign-off, and
+``signoff run --release`` passed for every configuration (seven in run
+r30 and nine in run r33 on that build; in run r34 the two new ones, on the
+working build, whose DEFs are the same). From release 1.6 on, ``make
 signoff`` rebuilds the earlier layouts and compares their DEFs with the
 released hashes, and signs off the current releases alone in whole runs. Release
 1.2's layouts are those of 6706d1a, where run r16 signed them off, and r18
@@ -79,6 +81,12 @@ sign-offs took 91 minutes (20.8 GiB of summed memory at its peak),
 seven earlier ones 90 minutes (29.2 GiB at the peak), and the landing
 checks (35 steps) passed in 17.0 minutes on a clone of 7b2a577, which
 changes documents only.
+
+On release 1.7's commit, ``make signoff`` over eleven layouts and two whole
+sign-offs took 101 minutes, ``--release`` of the two new configurations 13
+and 14 minutes on the working build, and the landing checks (41 steps, now
+with the delivered configurations' flow) passed in 26 minutes on a clone of
+bb357f8.
 
 Every target of the tables below is met, in both modes (``func`` and
 ``shift``) at the slow, typical and fast corners, for releases 1.0 to 1.5.

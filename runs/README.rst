@@ -379,7 +379,9 @@ short record beside this table.
      - cd44e6d
      - releases 1.7 and ``bagan_jc_lr`` 1.2: AXI handshakes held from the
        fall of ``rst_cfg_n``, ``bagan_jc``'s ``DELAY`` step mended, new
-       layouts, bench, whole sign-offs with ``--record`` and ``--release``
+       layouts, bench, whole sign-offs with ``--record`` and ``--release``,
+       release run of ``make signoff`` over eleven layouts from a clean
+       checkout
      - +11.8 and +12.1 (sign-off, 833.33 ps)
      - 0
      - +10.0 and +10.3 FF (sign-off)

@@ -134,11 +134,49 @@ inputs, equivalence of the routed netlists (EQUIVALENT, and NOT-EQUIVALENT
 at ``s_axi_rdata[0]`` on the bad input), the hand-off checks and the SDC
 read-back (72 of 72 on release 1.7, 72 of 72 on ``bagan_jc_lr`` 1.2, where 1.1 missed 1) pass.
 
+Release run
+-----------
+
+Commit cd44e6d, which holds the record of both runs, was cloned into an
+empty folder with ``build/`` linked to an empty cache folder, and ``make
+signoff`` ran from start to end with no step by hand, at the lowest CPU
+priority, beside the ``--release`` runs and DRC seeds of the working build.
+It took 6,033 s with a largest process of 6.8 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - releases 1.0 to 1.6, ``bagan_jc_lr`` 1.0 and 1.1
+     - 2,652 in all
+     - nine DEFs equal to their released hashes; the bad copy fails
+   * - release 1.7 and ``bagan_jc_lr`` 1.2 layouts
+     - 268, 246
+     - DEFs 117fc3e03509d5d2... and cae1f0c077f6eefc..., equal to the
+       working build's
+   * - own checks, equivalence, bench, hand-off checks
+     - 391
+     - pass, each bad input fails
+   * - whole sign-offs
+     - 802, 886
+     - SIGNOFF PASS, 30 passed each (the record compared)
+   * - clock pair, table ranges
+     - 635, 151
+     - four edges pass; no arc above its tables
+
+The landing checks (``.ci/run`` with an empty ``HOME``) passed 41 steps in
+1,566 s on a clone of bb357f8, beside the first whole sign-off.
+
 Not done
 --------
 
-The DRC windows were drawn by sign-off's own draw only (36 of 162 and 36 of
-180 windows), not by further seeds. The path from ``rst_cfg_n`` through the
+Seeds 1 to 8 of ``make drc-windows`` on release 1.7 drew 120 of 162
+windows, and seeds 1 to 6 on ``bagan_jc_lr`` 1.2 drew 116 of 180, all
+clean. The other windows, most of them with row cells, were drawn by no
+run. ``--release`` ran on the working build, not on the release run's
+build, whose DEFs are the same. The path from ``rst_cfg_n`` through the
 second stage's clear to the AXI outputs and the takes is asynchronous: a
 request whose take coincides with the fall may be taken or not, and the
 bench places the fall 0.1 ns after an edge or in mid-cycle only.
