@@ -85,8 +85,8 @@ changes documents only.
 On release 1.7's commit, ``make signoff`` over eleven layouts and two whole
 sign-offs took 101 minutes, ``--release`` of the two new configurations 13
 and 14 minutes on the working build, and the landing checks (41 steps, now
-with the delivered configurations' flow) passed in 26 minutes on a clone of
-bb357f8.
+with the delivered configurations' flow) passed in 22 minutes on a clone of
+da07478.
 
 Every target of the tables below is met, in both modes (``func`` and
 ``shift``) at the slow, typical and fast corners, for releases 1.0 to 1.5.

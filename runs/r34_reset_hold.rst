@@ -167,7 +167,8 @@ It took 6,033 s with a largest process of 6.8 GB.
      - four edges pass; no arc above its tables
 
 The landing checks (``.ci/run`` with an empty ``HOME``) passed 41 steps in
-1,566 s on a clone of bb357f8, beside the first whole sign-off.
+1,566 s on a clone of bb357f8, beside the first whole sign-off, and in
+1,341 s on a clone of da07478 with nothing else running.
 
 Not done
 --------
